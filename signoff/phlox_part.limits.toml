@@ -34,3 +34,7 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_dwell_cycles"  # FIGURE dwell_cycles: worst partition, cycles per dwell at full load
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"        # RTL freeze outline, 1,131.36 x 884.52 um: 52% of the frozen cells and SRAMs, aspect 1.28
+max = 1001000

@@ -76,3 +76,7 @@ max = 2048
 [[goal]]
 figure = "bench_correction_latency_cycles"  # FIGURE correction_latency_cycles: last bin at the pins to correction at the pins, no contention
 max = 40
+
+[[goal]]
+figure = "die_area_um2"        # RTL freeze outline, 2,363.04 um square: the smallest square that holds the 2x2 partition cluster, the spines and the keep-out
+max = 5584000
