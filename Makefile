@@ -57,17 +57,39 @@ top: part
 # -----------------------------------------------------------------------------
 
 HANDOFF = $(BUILD_ROOT)/handoff
+CORNER_NAMES = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# Every file of the hand-off, by level. The partition's constraints go in both
+# budget versions: v2 signs off, v1 is the set the first pass was built on.
+PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
+               phlox_part_slow.lib phlox_part_typ.lib phlox_part_fast.lib \
+               phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
+               phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
+               phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
+TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
+               phlox_top_slow.lib phlox_top_typ.lib phlox_top_fast.lib \
+               phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
+               phlox_top.func.sdc phlox_top.shift.sdc
 
 handoff: top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/phlox_part $(HANDOFF)/phlox_top
-	cp build/phlox_part/6_final.gds build/phlox_part/6_final.v build/phlox_part/6_final.spef \
-	   build/phlox_part/views/phlox_part.lef build/phlox_part/views/phlox_part_*.lib \
-	   flow/sdc/phlox_part.func.sdc flow/sdc/phlox_part.shift.sdc $(HANDOFF)/phlox_part/
-	cp build/phlox_top/6_final.gds build/phlox_top/6_final_flat.gds build/phlox_top/6_final.v \
-	   build/phlox_top/6_final.spef build/phlox_top/views/phlox_top.lef build/phlox_top/views/phlox_top_*.lib \
-	   flow/sdc/phlox_top.func.sdc flow/sdc/phlox_top.shift.sdc $(HANDOFF)/phlox_top/
-	rm -f $(HANDOFF)/*/*.views.sdc
+	for level in phlox_part phlox_top; do \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  for pair in $(CORNER_NAMES); do \
+	    cp build/$$level/parasitics/6_final/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
+	  done; \
+	done
+	cp build/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
+	cp flow/sdc/phlox_part.v1.func.sdc flow/sdc/phlox_part.v1.shift.sdc flow/sdc/phlox_part.v1.budgets.toml \
+	   $(HANDOFF)/phlox_part/
+	sed -n '/^# Partition port budgets, version 2/,/^# Coverage exclusions/p' signoff/phlox_part.toml \
+	  | grep -v '^# Coverage exclusions' > $(HANDOFF)/phlox_part/phlox_part.budgets.toml
+	cd $(HANDOFF)/phlox_part && ls $(PART_HANDOFF) > /dev/null
+	cd $(HANDOFF)/phlox_top && ls $(TOP_HANDOFF) > /dev/null
 	ls -l $(HANDOFF)/*
 
 # -----------------------------------------------------------------------------

@@ -3,9 +3,14 @@ include = "signoff/phlox_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's ECO rounds read this level's parasitics of an earlier stage with
+# -D odb_stage=STAGE; sign-off reads the final database
+[vars]
+odb_stage = "6_final"
+
 [files]
 synth = "build/phlox_top/1_synth.v"
-odb   = "build/phlox_top/6_final.odb"
+odb   = "build/phlox_top/$odb_stage.odb"
 gds   = "build/phlox_top/6_final_flat.gds"
 
 [[macro]]

@@ -13,7 +13,8 @@ FLOW_DIR  = $(PHLOX_ROOT)/flow/phlox_part
 ORFS_WORK = $(PART_BUILD)/orfs
 ORFS_OUT  = $(ORFS_WORK)/results/ihp-sg13g2/phlox_part/base
 LOGS      = $(PART_BUILD)/logs
-STAGE_TCL = $(FLOW_DIR)/load.tcl $(SDC_FILE)
+STAGE_TCL = $(FLOW_DIR)/load.tcl $(PHLOX_ROOT)/flow/corner_rc.tcl $(SDC_FILE)
+PARASITICS = $(PART_BUILD)/parasitics
 
 # The log keeps the whole run; on a failure its tail is shown
 run_stage = mkdir -p $(LOGS) && $(OPENROAD) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
@@ -26,7 +27,8 @@ route_stage = mkdir -p $(LOGS) && $(OPENROAD_ROUTE) $(FLOW_DIR)/$(1).tcl > $(LOG
 export PART_VIEW_STAGE ?= 6_final
 export PART_VIEWS      ?= $(PART_BUILD)/views
 VIEW_SOURCES = $(PART_BUILD)/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(SDC_FILE) \
-               $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_BUILD)/6_final.spef)
+               $(PHLOX_ROOT)/flow/corner_rc.tcl \
+               $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PARASITICS)/6_final/slow_1p08V_125C.spef)
 
 STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -125,39 +127,42 @@ $(PART_BUILD)/5_2_route.odb: $(PART_BUILD)/5_2_route.sum
 # Final database, GDS and views
 # -----------------------------------------------------------------------------
 
-# Each ECO round repairs on the extraction of the layout before it, and its
-# own routing moves the figures again, so a second round mends what the
-# first left
-extract_stage = mkdir -p $(LOGS) && EXTRACT_FROM=$(1) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-                > $(LOGS)/extract_$(1).log 2>&1 || { tail -n 20 $(LOGS)/extract_$(1).log; exit 1; }
+# Each ECO round repairs on sign-off's extraction of the layout before it,
+# and its own routing moves the figures again, so a second round mends what
+# the first left
 eco_round = mkdir -p $(LOGS) && ECO_FROM=$(1) ECO_TO=$(2) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl \
             > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
+final_report = mkdir -p $(LOGS) && LEVEL_FLOW=$(FLOW_DIR) REPORT_STAGE=$(1) \
+               $(OPENROAD) $(PHLOX_ROOT)/flow/final_report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
+               || { tail -n 20 $(LOGS)/$(1)_report.log; exit 1; }
 
-$(PART_BUILD)/5_2_route.spef: $(PART_BUILD)/5_2_route.odb $(FLOW_DIR)/extract.tcl
-	$(call extract_stage,5_2_route)
+$(PARASITICS)/%/slow_1p08V_125C.spef: $(PART_BUILD)/%.odb
+	$(call parasitics_stage,phlox_part,$*)
 
-$(PART_BUILD)/5_3_eco.sum: $(PART_BUILD)/5_2_route.odb $(PART_BUILD)/5_2_route.spef $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
+$(PART_BUILD)/5_3_eco.sum: $(PART_BUILD)/5_2_route.odb $(PARASITICS)/5_2_route/slow_1p08V_125C.spef \
+                           $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_3_eco.sum
 	$(call eco_round,5_2_route,5_3_eco)
 
-$(PART_BUILD)/5_3_eco.spef: $(PART_BUILD)/5_3_eco.odb $(FLOW_DIR)/extract.tcl
-	$(call extract_stage,5_3_eco)
-
-$(PART_BUILD)/5_4_eco.sum: $(PART_BUILD)/5_3_eco.odb $(PART_BUILD)/5_3_eco.spef $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
+$(PART_BUILD)/5_4_eco.sum: $(PART_BUILD)/5_3_eco.odb $(PARASITICS)/5_3_eco/slow_1p08V_125C.spef \
+                           $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(PART_BUILD)/5_4_eco.odb: $(PART_BUILD)/5_4_eco.sum
 	$(call eco_round,5_3_eco,5_4_eco)
 
-$(PART_BUILD)/6_final.sum: $(PART_BUILD)/5_4_eco.odb $(FLOW_DIR)/final.tcl $(STAGE_TCL) FORCE
+$(PART_BUILD)/6_final.sum: $(PART_BUILD)/5_4_eco.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl \
+                           $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.sum
 	$(call run_stage,final)
+	$(call parasitics_stage,phlox_part,6_final)
+	$(call final_report,6_final)
 
-$(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(PART_BUILD)/6_final.spef: $(PART_BUILD)/6_final.odb
+$(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(PARASITICS)/6_final/slow_1p08V_125C.spef: $(PART_BUILD)/6_final.odb
 
 $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb $(PHLOX_ROOT)/flow/stream_gds.sh
 	mkdir -p $(LOGS)

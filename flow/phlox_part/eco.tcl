@@ -16,10 +16,11 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # Repair up to here saw estimated wires only, which left a few picoseconds of
-# hold open at the fast corner on the extracted layout
-set spef $build_dir/$eco_from.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# hold open at the fast corner on the extracted layout. Each corner reads
+# sign-off's own extraction of the routed stage.
+set parasitics $build_dir/parasitics/$eco_from
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -82,10 +83,10 @@ foreach inst [$block getInsts] {
 puts "SRAM output buffers: $sram_buffers"
 
 
-# Routed detours took two SRAM data outputs past their 64 fF limit, and
-# sign-off reads 12% more wire capacitance at the slow corner than the
-# nominal extraction, so slew and capacitance keep a margin
-repair_design -slew_margin 20 -cap_margin 20
+# Routed detours took two SRAM data outputs past their 64 fF limit. The
+# corner extraction is sign-off's, so the margin covers only the wires that
+# this round reroutes.
+repair_design -slew_margin 10 -cap_margin 10
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100

@@ -9,6 +9,8 @@ set sram_macro   RM_IHPSG13_1P_512x32_c2_bm_bist
 set build_dir    $::env(PART_BUILD)
 set part_sdc     $::env(PART_SDC)
 
+source [file dirname [info script]]/../corner_rc.tcl
+
 # Slow corner only: every stage here repairs and reports setup
 proc read_slow_libraries {} {
   global platform_dir sram_dir sram_macro
@@ -21,7 +23,7 @@ proc load_stage {database} {
   read_slow_libraries
   read_db $build_dir/$database
   read_sdc $part_sdc
-  source $platform_dir/setRC.tcl
+  set_corner_rc $platform_dir slow
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
@@ -39,7 +41,7 @@ proc load_stage_corners {database {tree_built 1}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $platform_dir/setRC.tcl
+  set_corners_rc $platform_dir {slow fast}
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 

@@ -29,16 +29,17 @@ while {[gets $source line] >= 0} {
 close $source
 close $sink
 
-# A routed partition is timed on its own extraction with its tree built, a
-# placed one on estimates with ideal clocks
+# A routed partition is timed on sign-off's extraction of its corner with its
+# tree built, a placed one on estimates of that corner with ideal clocks
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $filtered
   set_propagated_clock [all_clocks]
-  read_spef $::env(PART_BUILD)/6_final.spef
+  read_spef $::env(PART_BUILD)/parasitics/6_final/$stdcell_corner($corner).spef
 } else {
   read_sdc $filtered
-  source $platform_dir/setRC.tcl
+  source [file dirname [info script]]/../corner_rc.tcl
+  set_corner_rc $platform_dir $corner
   estimate_parasitics -placement
 }
 

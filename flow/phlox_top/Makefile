@@ -20,7 +20,7 @@ ORFS_OUT  = $(ORFS_WORK)/results/ihp-sg13g2/phlox_top/base
 LOGS      = $(TOP_BUILD)/logs
 PART_VIEW_FILES = $(PART_VIEWS)/phlox_part.lef $(PART_VIEWS)/phlox_part_slow.lib \
                   $(PART_VIEWS)/phlox_part_fast.lib
-STAGE_TCL = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/config.mk $(SDC_FILE) $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc \
+STAGE_TCL = $(FLOW_DIR)/load.tcl $(PHLOX_ROOT)/flow/corner_rc.tcl $(FLOW_DIR)/config.mk $(SDC_FILE) $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc \
             $(PART_VIEW_FILES)
 
 # The log keeps the whole run; on a failure its tail is shown
@@ -132,39 +132,44 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.sum
 # Final database and GDS
 # -----------------------------------------------------------------------------
 
-# Each ECO round repairs on the extraction of the layout before it, and its
-# own routing moves the figures again, so a second round mends what the
-# first left
-extract_stage = mkdir -p $(LOGS) && EXTRACT_FROM=$(1) $(OPENROAD) $(FLOW_DIR)/extract.tcl \
-                > $(LOGS)/extract_$(1).log 2>&1 || { tail -n 20 $(LOGS)/extract_$(1).log; exit 1; }
+# Each ECO round repairs on sign-off's extraction of the layout before it,
+# and its own routing moves the figures again, so a second round mends what
+# the first left
+PARASITICS = $(TOP_BUILD)/parasitics
+
 eco_round = mkdir -p $(LOGS) && ECO_FROM=$(1) ECO_TO=$(2) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl \
             > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
+final_report = mkdir -p $(LOGS) && LEVEL_FLOW=$(FLOW_DIR) REPORT_STAGE=$(1) \
+               $(OPENROAD) $(PHLOX_ROOT)/flow/final_report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
+               || { tail -n 20 $(LOGS)/$(1)_report.log; exit 1; }
 
-$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(FLOW_DIR)/extract.tcl
-	$(call extract_stage,5_2_route)
+$(PARASITICS)/%/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
+	$(call parasitics_stage,phlox_top,$*)
 
-$(TOP_BUILD)/5_3_eco.sum: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
+$(TOP_BUILD)/5_3_eco.sum: $(TOP_BUILD)/5_2_route.odb $(PARASITICS)/5_2_route/slow_1p08V_125C.spef \
+                          $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.sum
 	$(call eco_round,5_2_route,5_3_eco)
 
-$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb $(FLOW_DIR)/extract.tcl
-	$(call extract_stage,5_3_eco)
-
-$(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
+$(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(PARASITICS)/5_3_eco/slow_1p08V_125C.spef \
+                          $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.sum
 	$(call eco_round,5_3_eco,5_4_eco)
 
-$(TOP_BUILD)/6_final.sum: $(TOP_BUILD)/5_4_eco.odb $(FLOW_DIR)/final.tcl $(STAGE_TCL) FORCE
+$(TOP_BUILD)/6_final.sum: $(TOP_BUILD)/5_4_eco.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl \
+                          $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sum
 	$(call run_stage,final,6_final)
+	$(call parasitics_stage,phlox_top,6_final)
+	$(call final_report,6_final)
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(PARASITICS)/6_final/slow_1p08V_125C.spef: $(TOP_BUILD)/6_final.odb
 
 # The top's own GDS leaves the partition cell empty, and the flat GDS holds
 # the partition's layout in all four places
@@ -190,8 +195,8 @@ export TOP_VIEWS = $(TOP_BUILD)/views
 top_views_stage = mkdir -p $(TOP_VIEWS) $(LOGS) && CORNER=$(1) $(OPENROAD) $(FLOW_DIR)/views.tcl \
                   > $(LOGS)/views_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(1).log; exit 1; }
 
-$(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(FLOW_DIR)/views.tcl $(SDC_FILE) \
-                        $(PART_VIEWS)/phlox_part_fast.lib FORCE
+$(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(PARASITICS)/6_final/slow_1p08V_125C.spef $(FLOW_DIR)/views.tcl \
+                        $(SDC_FILE) $(PART_VIEWS)/phlox_part_fast.lib FORCE
 	$(update_stamp)
 
 $(TOP_VIEWS)/phlox_top_fast.lib: $(TOP_VIEWS)/views.sum

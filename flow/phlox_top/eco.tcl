@@ -16,10 +16,11 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # Repair up to here saw estimated wires only, which read the long spine nets
-# differently from the extracted layout
-set spef $build_dir/$eco_from.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# differently from the extracted layout. Each corner reads sign-off's own
+# extraction of the routed stage.
+set parasitics $build_dir/parasitics/$eco_from
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -36,10 +37,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The extraction is nominal and sign-off's slow corner has 12% more wire
-# capacitance, so slew, capacitance and setup keep a margin
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.3 -skip_buffering
+# The corner extraction is sign-off's, so the margins cover only the long
+# spine wires that this round reroutes
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_buffering
 
 read_sdc $shift_sdc
 repair_timing -setup -repair_tns 100 -skip_buffering

@@ -11,6 +11,15 @@ set build_dir    $::env(TOP_BUILD)
 set top_sdc      $::env(TOP_SDC)
 set shift_sdc    [string map {.func.sdc .shift.sdc} $top_sdc]
 
+source [file dirname [info script]]/../corner_rc.tcl
+
+# Scan wires of R07 ran 2,000 um from the north pins to a partition on one
+# sg13g2_buf_1 at 1.8 ns of slew, within Liberty's limit, and took 2.4 ns.
+# The flow repairs every net to a tighter slew, which sign-off does not ask.
+proc set_flow_limits {} {
+  set_max_transition 1.0 [current_design]
+}
+
 # Slow corner only: every stage here repairs and reports setup
 proc read_slow_libraries {} {
   global platform_dir sram_dir sram_macros part_views
@@ -39,7 +48,8 @@ proc load_stage {database} {
   read_slow_libraries
   read_db $build_dir/$database
   read_sdc $top_sdc
-  source $platform_dir/setRC.tcl
+  set_flow_limits
+  set_corner_rc $platform_dir slow
   set_dont_use $dont_use_cells
 }
 
@@ -61,7 +71,8 @@ proc load_stage_corners {database {tree_built 1}} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $platform_dir/setRC.tcl
+  set_flow_limits
+  set_corners_rc $platform_dir {slow fast}
   set_dont_use $dont_use_cells
 }
 

@@ -1,0 +1,27 @@
+# =============================================================================
+# final_report.tcl
+# Timing report of a final database at both corners
+# =============================================================================
+
+source $::env(LEVEL_FLOW)/load.tcl
+load_stage_corners $::env(REPORT_STAGE).odb
+
+# Each corner reads sign-off's own extraction, so these figures are the ones
+# that sign-off's slack check starts from
+set parasitics $build_dir/parasitics/$::env(REPORT_STAGE)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+
+set report $build_dir/reports/$::env(REPORT_STAGE).rpt
+file mkdir [file dirname $report]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns >> $report
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
