@@ -15,8 +15,11 @@ mode. The partition flow places and repairs with the ``func`` file, and the
 CI placement gate reads both modes.
 
 The partition file holds for all four instances in every placed
-orientation. Its port budgets are version 1, derived in section 6 from the
-floorplan before any flat timing exists.
+orientation. Its port budgets are version 2 (section 7), revised once from
+the flat timing of the first routed top. Version 1 (section 6), derived from
+the floorplan before any flat timing existed, is kept in
+``flow/sdc/phlox_part.v1.func.sdc``, ``phlox_part.v1.shift.sdc`` and
+``phlox_part.v1.budgets.toml``, and both versions are handed over.
 
 1. Clocks
 =========
@@ -66,8 +69,12 @@ pin at the mean arrival, so that the insertion delay stays out of every
 budget. The files must therefore be read again after clock tree synthesis.
 
 Every minimum input and output delay is 0 ns. In ``func`` the scan ports carry
-no data, but they keep a core-clock budget so that their endpoints stay
-constrained. The own chains 0 to 4 of each level run on ``clk`` and its chain 5 on
+no data. With ``scan_en`` held low, a scan input reaches only the scan-data
+pin of the first flop of its chain, which the flop does not select, but the
+timer still checks setup and hold there. Each scan output leaves a functional
+flop. Both keep a core-clock budget so that their endpoints stay
+constrained, and the partition's budget is the share measured on the top
+(section 7). The own chains 0 to 4 of each level run on ``clk`` and its chain 5 on
 ``ring_clk``, so each scan port takes the clock of its chain.
 
 4. Exceptions
@@ -201,10 +208,103 @@ The scan ports were left out of the measurement. Their ``func`` allowance
 is that of chains 0 to 4, and chain 5 on ``ring_clk`` keeps 33.3 ns. Version
 2 follows the first flat timing with extracted parasitics.
 
-7. Checks run
+7. Partition port budgets, version 2
+====================================
+
+7.1 Derivation
+--------------
+
+Version 2 comes from the flat timing of run R07 (``scripts/flat_timing.sh``
+on the sign-off netlists and slow-corner SPEF of both levels, port groups
+split by direction, commit of this page). For every port group the outside
+share is taken from the worst of the four instances in its placed
+orientation. For an input it is the latest arrival at the partition pin, and
+for an output the time that the top needs from the pin to its capture
+register, both counted from the mean clock arrival at the instance's own
+registers. The inside figure is the partition's own path from the pin to its
+register, or from its register to the pin, read from the routed partition of
+R07 at the slow corner with its sign-off extraction.
+
+The spare time of a group is one period less the setup uncertainty, the
+outside share and the inside figure. As in version 1, the spare is shared
+evenly, so that the budget is the outside share plus half the spare, rounded
+to 0.05 ns. Each side then has the same margin against the figures of R07.
+The worst instance was ``u_part1`` for the bin inputs, ``u_part3`` for
+``bin_ready``, ``u_part0`` for the record outputs, ``rec_ready`` and the scan
+inputs, and ``u_part2`` for the scan outputs.
+
+The ring ports keep 22 ns. A ring link between two partitions is budgeted at
+both ends, so the input budget of the receiving node and the output budget of
+the sending node must together cover the period less the uncertainty and the
+wire between them (section 6.1). A budget made of the measured share alone
+would not hold that sum. The measured shares fit inside 22 ns with 18.8 ns
+(``ring_in_*``, ``u_part2``) and 3.0 ns (``ring_out_*``, ``u_part3``, which
+drives the top's ``ring_out_*`` pins with their 18 ns) to spare.
+
+The scan ports follow the top's scan wires. In ``shift`` the outside share of
+an input is the top's 10 ns budget and 2.44 ns of wire to ``u_part0``, where
+one ``sg13g2_buf_1`` drove about 2,000 um at 1.8 ns of slew. In ``func`` it is
+the top's 4.0 ns and the same wire. That wire is also repaired in the top
+flow from R08 on (section 7.3), so the measured shares are an upper bound.
+
+7.2 Budget table
+----------------
+
+The table below gives both versions with the figures of the derivation, at
+the slow corner. All times are in ns. The period less the setup uncertainty
+is 8.419 ns for ``clk`` in ``func`` and 38.8 ns for ``ring_clk`` and in
+``shift``.
+
+=========================== ===== ====== ======= ====== ====== ====== =========
+Ports                       Dir   Mode   Outside Inside Spare  Budget Budget v2
+                                         R07     R07    R07    v1     (inside)
+=========================== ===== ====== ======= ====== ====== ====== =========
+``bin_*`` inputs            in    both   1.286   1.525  5.608  4.50   4.10
+                                                                      (4.32)
+``bin_ready``               out   both   3.932   1.277  3.210  4.50   5.55
+                                                                      (2.87)
+``rec_valid``,              out   both   3.539   1.372  3.508  4.50   5.30
+``rec_data``                                                          (3.12)
+``rec_ready``               in    both   1.670   4.075  2.674  3.50   3.00
+                                                                      (5.42)
+``ring_in_*``               in    both   3.244   3.321  32.235 22.00  22.00
+                                                                      (16.80)
+``ring_out_*``              out   both   19.023  0.884  18.893 22.00  22.00
+                                                                      (16.80)
+``scan_in``                 in    func   6.441   1.570  0.408  5.50   6.65
+                                                                      (1.77)
+``scan_out``                out   func   5.319   1.161  1.939  5.50   6.30
+                                                                      (2.12)
+``scan_in``                 in    shift  12.441  1.570  24.789 12.00  24.85
+                                                                      (13.95)
+``scan_out``                out   shift  11.319  1.161  26.320 12.00  24.50
+                                                                      (14.30)
+=========================== ===== ====== ======= ====== ====== ====== =========
+
+The inside figures of the scan ports are those of chains 0 to 4 on ``clk``.
+Chain 5 on ``ring_clk`` takes the same budgets and keeps more than 30 ns
+inside. The minimum delays stay at 0 ns, because the earliest outside
+arrival of R07 was positive at every pin at both corners (``runs/flat_timing.rst``,
+hold budget column), and the partition repairs hold with a margin of
+0.05 ns (``flow/phlox_part/eco.tcl``), which covers the few picoseconds by
+which flat timing can read a partition's hold worse than the partition alone.
+
+The same numbers stand in ``signoff/phlox_part.toml`` and in both partition
+SDC files, for all four instances, and flat timing checks every instance
+against them.
+
+7.3 Top changes that follow
+---------------------------
+
+The top flow repairs every net to a slew of 1.0 ns (``flow/phlox_top/load.tcl``),
+which Liberty's limit does not ask. On R07 this would have split the scan
+wires of section 7.1, which is where the outside share of ``scan_in`` came
+from. No top budget changed.
+
+8. Checks run
 =============
 
-The figures of section 6.2 come from ``make place-part`` at commit e2d0f90,
+The version 1 figures of section 6.2 come from ``make place-part`` at commit e2d0f90,
 whose slow-corner placed worst setup slack was +0.64 ns with no violating
 endpoint (``build/phlox_part/reports/3_3_detail_place.rpt``). The measured
 inside figures were read from its ``3_3_detail_place.odb`` with

@@ -217,7 +217,7 @@ proc run_session {} {
   # Boundary slack of each partition port
   # ---------------------------------------------------------------------------
 
-  set groups {bin_* bin_ready rec_data/rec_valid rec_ready ring_* scan_*}
+  set groups {bin_* bin_ready rec_data/rec_valid rec_ready ring_in_* ring_out_* scan_in scan_out}
   set misses 0
   set unused {}
 
@@ -317,7 +317,7 @@ proc run_session {} {
       dict set worst $group $new
 
       # Registers on the far end of the bin, record and ring ports
-      if {$group ne "scan_*"} {
+      if {$group ni {scan_in scan_out}} {
         if {$direction eq "input"} {
           set cells [get_fanin -to $inside_loads -flat -startpoints_only -only_cells]
         } else {
@@ -402,8 +402,11 @@ proc port_group {port} {
   }
 
   # Chain 5 of the partition runs on ring_clk, as in its SDC
-  if {$port in {scan_in[5] scan_out[5]}} {
-    return {scan_* ring_clk}
+  if {$port eq "scan_in\[5\]"} {
+    return {scan_in ring_clk}
+  }
+  if {$port eq "scan_out\[5\]"} {
+    return {scan_out ring_clk}
   }
 
   foreach {group patterns clock} {
@@ -411,8 +414,10 @@ proc port_group {port} {
     bin_*              {bin_*}                clk
     rec_ready          {rec_ready}            clk
     rec_data/rec_valid {rec_valid rec_data*}  clk
-    ring_*             {ring_in_* ring_out_*} ring_clk
-    scan_*             {scan_in* scan_out*}   clk
+    ring_in_*          {ring_in_*}            ring_clk
+    ring_out_*         {ring_out_*}           ring_clk
+    scan_in            {scan_in*}             clk
+    scan_out           {scan_out*}            clk
   } {
     foreach pattern $patterns {
       if {[string match $pattern $port]} { return [list $group $clock] }
@@ -793,8 +798,8 @@ proc write_table {} {
         default { fail "unparsed session record: $line" }
       }
     }
-    if {[llength $groups] != 24 || [llength $clocks] != 8} {
-      fail "$corner $mode session holds [llength $groups] group and [llength $clocks] clock records, 24 and 8 needed"
+    if {[llength $groups] != 32 || [llength $clocks] != 8} {
+      fail "$corner $mode session holds [llength $groups] group and [llength $clocks] clock records, 32 and 8 needed"
     }
     dict set group_rows "$corner $mode" $groups
     dict set clock_rows "$corner $mode" $clocks

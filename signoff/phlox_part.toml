@@ -3,9 +3,14 @@ include = "signoff/phlox_part.limits.toml"
 design  = "designs/phlox_part.json"
 patience = 3
 
+# The flow's ECO rounds read this level's parasitics of an earlier stage with
+# -D odb_stage=STAGE; sign-off reads the final database
+[vars]
+odb_stage = "6_final"
+
 [files]
 synth = "build/phlox_part/1_synth.v"
-odb   = "build/phlox_part/6_final.odb"
+odb   = "build/phlox_part/$odb_stage.odb"
 gds   = "build/phlox_part/6_final.gds"
 
 [[macro]]
@@ -66,7 +71,7 @@ from   = ["u_ring_node.core_reply"]
 reason = "the core reply register loads before the acknowledge rises and holds while it is high, and the ring side loads it only on reply_capture, which follows u_acknowledge_sync"
 
 # -----------------------------------------------------------------------------
-# Partition port budgets, version 1 (derived in doc/constraints.rst)
+# Partition port budgets, version 2 (derived in doc/constraints.rst)
 # -----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -76,15 +81,15 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "bin_*"
-input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns  = [0.0, 4.1]
+output_ns = [0.0, 5.55]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "rec_*"
-input_ns  = [0.0, 3.5]
-output_ns = [0.0, 4.5]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 5.3]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
@@ -103,16 +108,16 @@ load_ff   = 20
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 5.5]
-output_ns = [0.0, 5.5]
+input_ns  = [0.0, 6.65]
+output_ns = [0.0, 6.3]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns  = [0.0, 24.85]
+output_ns = [0.0, 24.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

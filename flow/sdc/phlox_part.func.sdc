@@ -1,6 +1,6 @@
 # =============================================================================
 # phlox_part.func.sdc
-# Partition constraints in functional mode
+# Partition constraints in functional mode, budgets version 2
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -45,23 +45,26 @@ set core_clock [at_mean_arrival clk]
 
 # Bin stream
 set bin_inputs [get_ports {bin_valid bin_i[*] bin_q[*] bin_user[*] bin_index[*] bin_start bin_end}]
-set_input_delay  {*}$core_clock -max 4.50 $bin_inputs
+set_input_delay  {*}$core_clock -max 4.10 $bin_inputs
 set_input_delay  {*}$core_clock -min 0.00 $bin_inputs
-set_output_delay {*}$core_clock -max 4.50 [get_ports bin_ready]
+set_output_delay {*}$core_clock -max 5.55 [get_ports bin_ready]
 set_output_delay {*}$core_clock -min 0.00 [get_ports bin_ready]
 
 # Record stream
-set_output_delay {*}$core_clock -max 4.50 [get_ports {rec_valid rec_data[*]}]
+set_output_delay {*}$core_clock -max 5.30 [get_ports {rec_valid rec_data[*]}]
 set_output_delay {*}$core_clock -min 0.00 [get_ports {rec_valid rec_data[*]}]
-set_input_delay  {*}$core_clock -max 3.50 [get_ports rec_ready]
+set_input_delay  {*}$core_clock -max 3.00 [get_ports rec_ready]
 set_input_delay  {*}$core_clock -min 0.00 [get_ports rec_ready]
 
-# Scan chains on clk
+# Scan chains on clk. With scan_en held low no scan input is captured, but
+# the timer still checks setup and hold at the first flop's scan-data pin,
+# and each scan output leaves a functional flop. Both keep the outside share
+# measured on the top, so that every endpoint stays constrained.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_input_delay  {*}$core_clock -max 5.50 $core_scan_in
+set_input_delay  {*}$core_clock -max 6.65 $core_scan_in
 set_input_delay  {*}$core_clock -min 0.00 $core_scan_in
-set_output_delay {*}$core_clock -max 5.50 $core_scan_out
+set_output_delay {*}$core_clock -max 6.30 $core_scan_out
 set_output_delay {*}$core_clock -min 0.00 $core_scan_out
 
 # -----------------------------------------------------------------------------
@@ -79,9 +82,9 @@ set_output_delay {*}$ring_clock -min  0.00 [get_ports {ring_out_data[*] ring_out
 # Scan chain on ring_clk
 set ring_scan_in  [get_ports {scan_in[5]}]
 set ring_scan_out [get_ports {scan_out[5]}]
-set_input_delay  {*}$ring_clock -max 5.50 $ring_scan_in
+set_input_delay  {*}$ring_clock -max 6.65 $ring_scan_in
 set_input_delay  {*}$ring_clock -min 0.00 $ring_scan_in
-set_output_delay {*}$ring_clock -max 5.50 $ring_scan_out
+set_output_delay {*}$ring_clock -max 6.30 $ring_scan_out
 set_output_delay {*}$ring_clock -min 0.00 $ring_scan_out
 
 # -----------------------------------------------------------------------------
