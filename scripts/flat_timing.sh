@@ -25,6 +25,7 @@ budgets=$root/signoff/phlox_part.toml
 instances="u_part0 u_part1 u_part2 u_part3"
 table=$root/runs/flat_timing.rst
 work=$root/build/flat
+run=""
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -35,7 +36,8 @@ while [ $# -gt 0 ]; do
     --instances) instances=${2:?}; shift ;;
     --table)     table=${2:?}; shift ;;
     --work)      work=${2:?}; shift ;;
-    *)           fail "unknown option $1 (--placed, --part-dir DIR, --top-dir DIR, --budgets FILE, --instances LIST, --table FILE, --work DIR)" ;;
+    --run)       run=${2:?}; shift ;;
+    *)           fail "unknown option $1 (--placed, --part-dir DIR, --top-dir DIR, --budgets FILE, --instances LIST, --table FILE, --work DIR, --run NAME)" ;;
   esac
   shift
 done
@@ -121,7 +123,7 @@ for session in "${sessions[@]}"; do
   data_files+=("$work/$session.data")
 done
 
-FLAT_ACTION=table FLAT_TABLE=$table FLAT_COMMIT=$commit FLAT_DATA_FILES="${data_files[*]}" \
+FLAT_ACTION=table FLAT_RUN=$run FLAT_TABLE=$table FLAT_COMMIT=$commit FLAT_DATA_FILES="${data_files[*]}" \
   sta -exit -threads 1 "$script" > "$work/table.log" 2>&1 \
   || { grep '^FLAT_TIMING' "$work/table.log" || tail -n 5 "$work/table.log"; fail "no table"; }
 grep '^FLAT_TIMING' "$work/table.log"

@@ -816,7 +816,7 @@ proc write_table {} {
   set text {}
   lappend text \
     ".. ============================================================================" \
-    ".. flat_timing.rst" \
+    ".. [file tail $table_file]" \
     ".. Flat timing of phlox_top with its partitions, generated" \
     ".. ============================================================================" \
     ""
@@ -837,6 +837,10 @@ proc write_table {} {
       "**No parasitics: ideal wires, estimate.** The figures below are not a" \
       "sign-off result." \
       ""
+  }
+  set run [setting FLAT_RUN ""]
+  if {$run ne ""} {
+    lappend text {*}[wrap "The figures below come from run $run."] ""
   }
   set paragraph "OpenSTA linked \`\`phlox_top\`\` from \`\`$top_netlist\`\` and\
     \`\`phlox_part\`\` from \`\`$part_netlist\`\`, so the four partitions were timed\
@@ -873,7 +877,7 @@ proc write_table {} {
   lappend text "2. Partition boundary slack" "===========================" ""
   lappend text {*}[wrap "The flat figures are the slack of the worst path through any\
     pin of the group. The budget figures compare the outside part of each path\
-    with the partition's budget in \`\`signoff/phlox_part.toml\`\`. For an input the\
+    with the partition's budget in \`\`[relative [setting FLAT_BUDGETS $root/signoff/phlox_part.toml]]\`\`. For an input the\
     outside part is the latest (or, for hold, earliest) arrival at the first cell\
     inside the pin. For an output it is the required time at the partition's\
     output driver, taken from the capture edge less the uncertainty. Both are\
