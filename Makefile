@@ -80,7 +80,7 @@ handoff: top
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  for pair in $(CORNER_NAMES); do \
-	    cp build/$$level/parasitics/6_final/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
+	    cp build/$$level/extract/6_final/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
 	  done; \
 	done
 	cp build/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds

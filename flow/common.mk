@@ -33,6 +33,6 @@ FORCE:
 # rounds, the final report and the views read it, so that the flow times the
 # wires as sign-off does.
 parasitics_stage = mkdir -p $(LOGS) && cd $(PHLOX_ROOT) && signoff run signoff/$(1).toml --only parasitics \
-                   -D odb_stage=$(2) -j $(NUM_CORES) --out $(BUILD_ROOT)/$(1)/parasitics/$(2) \
+                   -D odb_stage=$(2) -j $(NUM_CORES) --out $(BUILD_ROOT)/$(1)/extract/$(2) \
                    > $(LOGS)/parasitics_$(2).log 2>&1 && grep -q '^PASS  parasitics' $(LOGS)/parasitics_$(2).log \
                    || { tail -n 20 $(LOGS)/parasitics_$(2).log; exit 1; }

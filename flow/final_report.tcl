@@ -8,7 +8,7 @@ load_stage_corners $::env(REPORT_STAGE).odb
 
 # Each corner reads sign-off's own extraction, so these figures are the ones
 # that sign-off's slack check starts from
-set parasitics $build_dir/parasitics/$::env(REPORT_STAGE)
+set parasitics $build_dir/extract/$::env(REPORT_STAGE)/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 

@@ -14,7 +14,7 @@ ORFS_WORK = $(PART_BUILD)/orfs
 ORFS_OUT  = $(ORFS_WORK)/results/ihp-sg13g2/phlox_part/base
 LOGS      = $(PART_BUILD)/logs
 STAGE_TCL = $(FLOW_DIR)/load.tcl $(PHLOX_ROOT)/flow/corner_rc.tcl $(SDC_FILE)
-PARASITICS = $(PART_BUILD)/parasitics
+EXTRACT    = $(PART_BUILD)/extract
 
 # The log keeps the whole run; on a failure its tail is shown
 run_stage = mkdir -p $(LOGS) && $(OPENROAD) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
@@ -28,7 +28,7 @@ export PART_VIEW_STAGE ?= 6_final
 export PART_VIEWS      ?= $(PART_BUILD)/views
 VIEW_SOURCES = $(PART_BUILD)/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(SDC_FILE) \
                $(PHLOX_ROOT)/flow/corner_rc.tcl \
-               $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PARASITICS)/6_final/slow_1p08V_125C.spef)
+               $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef)
 
 STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -136,17 +136,17 @@ final_report = mkdir -p $(LOGS) && LEVEL_FLOW=$(FLOW_DIR) REPORT_STAGE=$(1) \
                $(OPENROAD) $(PHLOX_ROOT)/flow/final_report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
                || { tail -n 20 $(LOGS)/$(1)_report.log; exit 1; }
 
-$(PARASITICS)/%/slow_1p08V_125C.spef: $(PART_BUILD)/%.odb
+$(EXTRACT)/%/parasitics/slow_1p08V_125C.spef: $(PART_BUILD)/%.odb
 	$(call parasitics_stage,phlox_part,$*)
 
-$(PART_BUILD)/5_3_eco.sum: $(PART_BUILD)/5_2_route.odb $(PARASITICS)/5_2_route/slow_1p08V_125C.spef \
+$(PART_BUILD)/5_3_eco.sum: $(PART_BUILD)/5_2_route.odb $(EXTRACT)/5_2_route/parasitics/slow_1p08V_125C.spef \
                            $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_3_eco.sum
 	$(call eco_round,5_2_route,5_3_eco)
 
-$(PART_BUILD)/5_4_eco.sum: $(PART_BUILD)/5_3_eco.odb $(PARASITICS)/5_3_eco/slow_1p08V_125C.spef \
+$(PART_BUILD)/5_4_eco.sum: $(PART_BUILD)/5_3_eco.odb $(EXTRACT)/5_3_eco/parasitics/slow_1p08V_125C.spef \
                            $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
@@ -162,7 +162,7 @@ $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.sum
 	$(call parasitics_stage,phlox_part,6_final)
 	$(call final_report,6_final)
 
-$(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(PARASITICS)/6_final/slow_1p08V_125C.spef: $(PART_BUILD)/6_final.odb
+$(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.v $(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef: $(PART_BUILD)/6_final.odb
 
 $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb $(PHLOX_ROOT)/flow/stream_gds.sh
 	mkdir -p $(LOGS)

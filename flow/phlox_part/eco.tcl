@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # Repair up to here saw estimated wires only, which left a few picoseconds of
 # hold open at the fast corner on the extracted layout. Each corner reads
 # sign-off's own extraction of the routed stage.
-set parasitics $build_dir/parasitics/$eco_from
+set parasitics $build_dir/extract/$eco_from/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 

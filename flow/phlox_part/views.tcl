@@ -35,7 +35,7 @@ if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $filtered
   set_propagated_clock [all_clocks]
-  read_spef $::env(PART_BUILD)/parasitics/6_final/$stdcell_corner($corner).spef
+  read_spef $::env(PART_BUILD)/extract/6_final/parasitics/$stdcell_corner($corner).spef
 } else {
   read_sdc $filtered
   source [file dirname [info script]]/../corner_rc.tcl

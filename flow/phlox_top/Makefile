@@ -135,7 +135,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.sum
 # Each ECO round repairs on sign-off's extraction of the layout before it,
 # and its own routing moves the figures again, so a second round mends what
 # the first left
-PARASITICS = $(TOP_BUILD)/parasitics
+EXTRACT = $(TOP_BUILD)/extract
 
 eco_round = mkdir -p $(LOGS) && ECO_FROM=$(1) ECO_TO=$(2) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl \
             > $(LOGS)/$(2).log 2>&1 || { tail -n 20 $(LOGS)/$(2).log; exit 1; }
@@ -143,17 +143,17 @@ final_report = mkdir -p $(LOGS) && LEVEL_FLOW=$(FLOW_DIR) REPORT_STAGE=$(1) \
                $(OPENROAD) $(PHLOX_ROOT)/flow/final_report.tcl > $(LOGS)/$(1)_report.log 2>&1 \
                || { tail -n 20 $(LOGS)/$(1)_report.log; exit 1; }
 
-$(PARASITICS)/%/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
+$(EXTRACT)/%/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/%.odb
 	$(call parasitics_stage,phlox_top,$*)
 
-$(TOP_BUILD)/5_3_eco.sum: $(TOP_BUILD)/5_2_route.odb $(PARASITICS)/5_2_route/slow_1p08V_125C.spef \
+$(TOP_BUILD)/5_3_eco.sum: $(TOP_BUILD)/5_2_route.odb $(EXTRACT)/5_2_route/parasitics/slow_1p08V_125C.spef \
                           $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.sum
 	$(call eco_round,5_2_route,5_3_eco)
 
-$(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(PARASITICS)/5_3_eco/slow_1p08V_125C.spef \
+$(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(EXTRACT)/5_3_eco/parasitics/slow_1p08V_125C.spef \
                           $(FLOW_DIR)/eco.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
@@ -169,7 +169,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sum
 	$(call parasitics_stage,phlox_top,6_final)
 	$(call final_report,6_final)
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(PARASITICS)/6_final/slow_1p08V_125C.spef: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/6_final.odb
 
 # The top's own GDS leaves the partition cell empty, and the flat GDS holds
 # the partition's layout in all four places
@@ -195,7 +195,7 @@ export TOP_VIEWS = $(TOP_BUILD)/views
 top_views_stage = mkdir -p $(TOP_VIEWS) $(LOGS) && CORNER=$(1) $(OPENROAD) $(FLOW_DIR)/views.tcl \
                   > $(LOGS)/views_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(1).log; exit 1; }
 
-$(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(PARASITICS)/6_final/slow_1p08V_125C.spef $(FLOW_DIR)/views.tcl \
+$(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef $(FLOW_DIR)/views.tcl \
                         $(SDC_FILE) $(PART_VIEWS)/phlox_part_fast.lib FORCE
 	$(update_stamp)
 

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # Repair up to here saw estimated wires only, which read the long spine nets
 # differently from the extracted layout. Each corner reads sign-off's own
 # extraction of the routed stage.
-set parasitics $build_dir/parasitics/$eco_from
+set parasitics $build_dir/extract/$eco_from/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 

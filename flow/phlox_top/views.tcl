@@ -36,7 +36,7 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $filtered
 set_propagated_clock [all_clocks]
-read_spef $build_dir/parasitics/6_final/$stdcell_corner($corner).spef
+read_spef $build_dir/extract/6_final/parasitics/$stdcell_corner($corner).spef
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name phlox_top_$corner -cell_name phlox_top $top_views/phlox_top_$corner.lib
