@@ -68,13 +68,18 @@ export SYNTH_HIERARCHICAL     = 0
 
 # The 82 ring, scan and test pins must stand over the channel, two tracks
 # apart on Metal2 and Metal4, which takes 44 um; its 70 nets need about 30.
-# The margin holds only pins and their short jogs, so two rows are enough.
+# The margin holds only pins and their short jogs, so two rows are enough,
+# and the x margins take whatever width the square leaves.
 export CORE_MARGIN        = 7.56
 export PART_CHANNEL       = 44.0
 export PART_HALO          = 10.08
 export CHANNEL_DENSITY    = 20
 export KEEPOUT_SIZE       = 300.0
-export SPINE_MIN          = 180.0
+
+# Every net between the two halves crosses the east spine on Metal3 and
+# Metal5. At 270.78 um its busiest cut used 83% of their tracks, and at
+# 244.32 um global routing sent 59 nets round u_part1 by the east margin.
+export SPINE_MIN          = 270.0
 export MACRO_PLACE_HALO   = 40 40
 export PORT_CLEARANCE     = 70.0
 export SRAM_WEST_OFFSET   = 160.0

@@ -111,11 +111,14 @@ set spine_min $::env(SPINE_MIN)
 set margin_x  [snap_up $::env(CORE_MARGIN) 0.48]
 set margin_y  [snap_up $::env(CORE_MARGIN) 3.78]
 
-# The cluster width sets the square unless the east column, lifted over the
-# keep-out, needs more height for its spine
-set die [expr {max(2 * $part_width + $channel + 2 * $margin_x, \
-                   $keepout + 2 * $part_height + $spine_min + $margin_y)}]
+# The square is the larger of the cluster width and the east column, which
+# stands on the keep-out and holds its spine in whole rows. When the column
+# sets it, the spare width goes to the x margins, so the channel keeps its
+# setting.
+set east_rows [expr {ceil(($keepout + 2 * $part_height + $spine_min - $margin_y) / 3.78 - 1e-6)}]
+set die [expr {max(2 * $part_width + $channel + 2 * $margin_x, $east_rows * 3.78 + 2 * $margin_y)}]
 set die [snap_up $die 0.48]
+set margin_x [expr {max($margin_x, floor(($die - 2 * $part_width - $channel) / 0.96 + 1e-6) * 0.48)}]
 set core_width  [expr {$die - 2 * $margin_x}]
 set core_height [expr {floor(($die - 2 * $margin_y) / 3.78 + 1e-6) * 3.78}]
 set core_top    [expr {$margin_y + $core_height}]
@@ -137,6 +140,9 @@ puts [format "Partition     %8.2f x %8.2f um" $part_width $part_height]
 puts [format "Die           %8.2f x %8.2f um, core %8.2f x %8.2f um" $die $die $core_width $core_height]
 puts [format "West spine    %8.2f um, east spine %8.2f um" \
   [expr {$spine_north - $spine_south}] [expr {$spine_north - $east_floor}]]
+if {$spine_north - $east_floor < $spine_min - 1e-6} {
+  error [format "the east spine is %.2f um, below %.2f" [expr {$spine_north - $east_floor}] $spine_min]
+}
 
 # -----------------------------------------------------------------------------
 # Tracks and layers
