@@ -66,12 +66,8 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The 82 ring, scan and test pins must stand over the channel, two tracks
-# apart on Metal2 and Metal4, which takes 44 um; its 70 nets need about 30.
-# The margin holds only pins and their short jogs, so two rows are enough,
-# and the x margins take whatever width the square leaves.
-export CORE_MARGIN        = 7.56
-export PART_CHANNEL       = 44.0
+export CORE_MARGIN        = 20.16
+export PART_CHANNEL       = 60.0
 export PART_HALO          = 10.08
 export CHANNEL_DENSITY    = 20
 export KEEPOUT_SIZE       = 300.0

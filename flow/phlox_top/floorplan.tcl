@@ -237,17 +237,17 @@ foreach inst [list $state_sram $estimate_sram] {
 set part_halo $::env(PART_HALO)
 cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
 
-# The partitions stand on the core edge, and the core margin is narrower
-# than their halo, so each blockage is clipped to the core
+# The partitions stand on the core edge, and the core margin may be narrower
+# than their halo, so each blockage is clipped to the die
 proc block_around {inst halo} {
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  set core [[ord::get_db_block] getCoreArea]
-  set box  [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set box [$inst getBBox]
   create_blockage -region [list \
-    [expr {max([$box xMin] / double($dbu) - $halo, [$core xMin] / double($dbu))}] \
-    [expr {max([$box yMin] / double($dbu) - $halo, [$core yMin] / double($dbu))}] \
-    [expr {min([$box xMax] / double($dbu) + $halo, [$core xMax] / double($dbu))}] \
-    [expr {min([$box yMax] / double($dbu) + $halo, [$core yMax] / double($dbu))}]]
+    [expr {max([$box xMin] / double($dbu) - $halo, [$die xMin] / double($dbu))}] \
+    [expr {max([$box yMin] / double($dbu) - $halo, [$die yMin] / double($dbu))}] \
+    [expr {min([$box xMax] / double($dbu) + $halo, [$die xMax] / double($dbu))}] \
+    [expr {min([$box yMax] / double($dbu) + $halo, [$die yMax] / double($dbu))}]]
 }
 
 foreach inst [$block getInsts] {
