@@ -15,8 +15,9 @@ south-east corner. All coordinates are in micrometres from the lower-left
 corner of the die.
 
 Figures in this page come from the RTL-freeze run R07 (``make top`` with
-the outline of commit 3c56cf0). The outline before the freeze, sized from the
-synthesis area, is kept in runs R02 to R05.
+the outline of commit 3c56cf0), except those of section 2.1, which come from
+run R08. The outline before the freeze, sized from the synthesis area, is
+kept in runs R02 to R05.
 
 1. Partition outline
 ====================
@@ -74,13 +75,19 @@ middle. The supply pins are the TopMetal1 straps of the partition grid.
 The die is the larger of two sizes. The first is the width of the cluster,
 two partitions and one channel plus the core margins. The second is the
 height of the east column, which stands on the keep-out and needs an east
-spine of at least 180 um.
+spine of at least 270 um, counted in whole rows. Every net between the two
+halves of the top crosses the east spine on Metal3 and Metal5, and R08
+found that it needs the height at which R07 routed (section 2.1). The
+partition aspect of section 1 was chosen against the earlier floor of
+180 um. When the east column sets the die, the spare width goes to the x
+margins and the channel keeps its setting.
 
 ===================================== =========================================
 Item                                  Value
 ===================================== =========================================
 Cluster width                         2 x 1,131.36 + 60 + 2 x 20.16 = 2,363.04
-East column height                    300 + 2 x 884.52 + 180 + 22.68 = 2,271.72
+East column height                    300 + 2 x 884.52 + 270 + 22.68 = 2,361.72,
+                                      2,362.50 in whole rows
 Die                                   2,363.04 x 2,363.04
 Core                                  (20.16, 22.68) to (2,342.88, 2,339.82)
 Keep-out                              (2,063.04, 0) to (2,363.04, 300)
@@ -107,6 +114,44 @@ Instance     Orient.  Lower-left corner     Position
 The channel between the columns is 60.00 um wide. The west spine runs from
 907.20 to 1,455.30 (548.10 um), and the east spine from 1,184.52 to 1,455.30
 (270.78 um).
+
+2.1 Smaller squares (R08)
+-------------------------
+
+With the partition frozen, the channel and the core margins are the only
+sizes of the square left to cut. The R07 layout shows that the channel
+carries 64 to 70 nets and 90 buffers between the north partitions and
+nothing between the south ones, and that the margins hold only pins and
+their jogs. The 82 ring, scan and test pins stand over the channel two
+tracks apart on Metal2 and Metal4, which takes 44 um. The margins need two
+rows.
+
+Each micrometre of channel removes about 4,600 um2 of core. A margin moves
+the die but not the core, since the core height follows the cluster width.
+Both lower the east spine, because the keep-out and ``u_part3`` stand at
+fixed heights above the die edge. The east spine of R07 used 83% of its
+derated Metal3 and Metal5 tracks at its busiest cut. The squares below were
+built through global routing.
+
+============================= ============ ============ ============
+Figure                        R07          R08a         R08b
+============================= ============ ============ ============
+Channel (um)                  60.00        44.16        44.64
+Core margin, x and y (um)     20.16, 22.68 7.68, 7.56   20.16, 7.56
+Die (um)                      2,363.04     2,322.24     2,347.68
+East spine (um)               270.78       244.32       270.78
+Top utilization, R07 cells    39.0%        41.2%        39.1%
+Setup at global route (ns)    -0.064       stopped      -0.080
+============================= ============ ============ ============
+
+In R08a the global router sent nets between the halves round ``u_part1``
+through the east margin, and their repeaters could not be legalized
+(DPL-0036). R08b held the east spine at 270 um, so the east column set a
+square 15.36 um smaller than R07's, but its utilization does not change
+and its setup at global routing was 16 ps worse than R07's. It was not
+adopted. The smallest square for this partition is therefore set by the
+keep-out, two partitions, an east spine of about 270 um and the top margin,
+at least 2,347 um.
 
 3. Macros, halos and blockages
 ==============================
@@ -208,11 +253,15 @@ phlox_part   339,792            159,440      957,677        52.1%        52%
 phlox_top    364,580            142,669      1,301,620      39.0%        52%
 ============ ================== ============ ============== ============ ======
 
-The partition meets the target. The top misses it. The smallest square is
-set by the width of the partition cluster, so the top's free area is
-1.30 mm2, and its own logic and SRAMs are 0.51 mm2. The aspect of 1.25
-would have given about 44%, but its spines could not hold the clock tree
-(section 1). No logic is added to reach the target.
+The partition meets the target. The top misses it. The square is set by
+the width of the partition cluster, so the top's free area is 1.30 mm2, and
+its own logic and SRAMs are 0.51 mm2. The aspect of 1.25 would have given
+about 44%, but its spines could not hold the clock tree (section 1). A
+narrower channel and margins lower the east spine below what its routing
+needs, and with the spine held the top stays near 39% (section 2.1). The
+strip under ``u_part3`` alone is about 0.24 mm2 of free core that the
+keep-out forces, so 52% is out of reach with this partition outline. No
+logic is added to reach the target.
 
 7. Floorplan check
 ==================
