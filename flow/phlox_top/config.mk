@@ -71,7 +71,11 @@ export PART_CHANNEL       = 60.0
 export PART_HALO          = 10.08
 export CHANNEL_DENSITY    = 20
 export KEEPOUT_SIZE       = 300.0
-export SPINE_MIN          = 180.0
+
+# Every net between the two halves crosses the east spine on Metal3 and
+# Metal5. At 270.78 um its busiest cut used 83% of their tracks, and at
+# 244.32 um global routing sent 59 nets round u_part1 by the east margin.
+export SPINE_MIN          = 270.0
 export MACRO_PLACE_HALO   = 40 40
 export PORT_CLEARANCE     = 70.0
 export SRAM_WEST_OFFSET   = 160.0
