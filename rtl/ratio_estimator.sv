@@ -66,7 +66,8 @@ module ratio_estimator #(
     localparam int ISSUE = 2 * SIDE;
     localparam int CHUNK = (MAG_W + ISSUE - 1) / ISSUE;
     localparam int SETUP = ISSUE + 2;
-    localparam int STEPS = 8;
+    localparam int LOAD  = SETUP + 1;
+    localparam int STEPS = 7;
 
     // Square t of a side is re (t even) or im (t odd) of its lag t / 2
     function automatic int field_lsb(int lag, int t);
@@ -92,15 +93,15 @@ module ratio_estimator #(
 
     // Each cycle takes one square of each side and one chunk of Ep, most
     // significant first
-    logic [SETUP:0] token;
+    logic [LOAD:0] token;
 
     assign token[0] = start;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        token[SETUP:1] <= '0;
+        token[LOAD:1] <= '0;
       end else begin
-        token[SETUP:1] <= token[SETUP-1:0];
+        token[LOAD:1] <= token[LOAD-1:0];
       end
     end
 
@@ -151,7 +152,8 @@ module ratio_estimator #(
       end
     end
 
-    // Record fields that outlive the record register
+    // Record fields that outlive the record register, taken in the last cycle
+    // before the next record can arrive
     logic [7:0] issue_user;
     logic       issue_update;
 
@@ -159,7 +161,7 @@ module ratio_estimator #(
       if (!rst_n) begin
         issue_user   <= '0;
         issue_update <= 1'b0;
-      end else if (token[ISSUE-1]) begin
+      end else if (token[ISSUE]) begin
         issue_user   <= user;
         issue_update <= update_flag;
       end
@@ -175,7 +177,6 @@ module ratio_estimator #(
     logic                  square_first;
     logic signed [N_W-1:0] numerator;
     logic [D_W-1:0]        energy;
-    logic [D_W+1:0]        energy_triple;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -195,18 +196,14 @@ module ratio_estimator #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        numerator     <= '0;
-        energy        <= '0;
-        energy_triple <= '0;
+        numerator <= '0;
+        energy    <= '0;
       end else begin
         if (square_valid) begin
           numerator <= (square_first ? N_W'(0) : numerator) + N_W'(square_positive) - N_W'(square_negative);
         end
         if (op_valid) begin
           energy <= (op_first ? D_W'(0) : D_W'(energy << CHUNK)) + D_W'(energy_part);
-        end
-        if (token[ISSUE+1]) begin
-          energy_triple <= {2'b00, energy} + {1'b0, energy, 1'b0};
         end
       end
     end
@@ -215,16 +212,42 @@ module ratio_estimator #(
     // Divide setup
     // =========================================================================
 
-    // Magnitude bits at and above D_W are set only when the result saturates
-    // verilator lint_off UNUSEDSIGNAL
+    // Sign and magnitude of N are registered with D, because the negation and the
+    // compare with D do not fit one cycle at the slow corner
     logic [N_W-2:0] magnitude;
-    // verilator lint_on UNUSEDSIGNAL
-    logic           negative;
-    logic           saturate;
+    logic [N_W-2:0] setup_magnitude;
+    logic [D_W-1:0] setup_energy;
+    logic           setup_negative;
 
-    assign negative  = numerator[N_W-1];
-    assign magnitude = negative ? (N_W - 1)'(-numerator) : (N_W - 1)'(numerator);
-    assign saturate  = magnitude >= (N_W - 1)'(energy);
+    assign magnitude = numerator[N_W-1] ? (N_W - 1)'(-numerator) : (N_W - 1)'(numerator);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        setup_magnitude <= '0;
+        setup_energy    <= '0;
+        setup_negative  <= 1'b0;
+      end else if (token[SETUP]) begin
+        setup_magnitude <= magnitude;
+        setup_energy    <= energy;
+        setup_negative  <= numerator[N_W-1];
+      end
+    end
+
+    // The first quotient bit is taken at the load, radix 2, so that seven radix-4
+    // steps finish the 15 bits. Below saturation |N| < D <= 2^40, so 2 |N| fits D_W bits.
+    logic           saturate;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [D_W+1:0] first_difference;
+    // verilator lint_on UNUSEDSIGNAL
+    logic           first_digit;
+    logic [D_W-1:0] first_remainder;
+    logic [D_W+1:0] setup_triple;
+
+    assign saturate         = setup_magnitude >= (N_W - 1)'(setup_energy);
+    assign first_difference = {1'b0, setup_magnitude[D_W-1:0], 1'b0} - {2'b00, setup_energy};
+    assign first_digit      = !first_difference[D_W+1];
+    assign first_remainder  = first_digit ? first_difference[D_W-1:0] : {setup_magnitude[D_W-2:0], 1'b0};
+    assign setup_triple     = {2'b00, setup_energy} + {1'b0, setup_energy, 1'b0};
 
     // =========================================================================
     // Dividers
@@ -237,7 +260,7 @@ module ratio_estimator #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         divider_select <= 1'b0;
-      end else if (token[SETUP]) begin
+      end else if (token[LOAD]) begin
         divider_select <= ~divider_select;
       end
     end
@@ -245,7 +268,7 @@ module ratio_estimator #(
     logic [1:0][D_W-1:0] remainder;
     logic [1:0][D_W-1:0] divisor;
     logic [1:0][D_W+1:0] divisor_triple;
-    logic [1:0][15:0]    quotient;
+    logic [1:0][14:0]    quotient;
     logic [1:0][2:0]     step_count;
     logic [1:0]          busy;
     logic [1:0][7:0]     divider_user;
@@ -266,7 +289,7 @@ module ratio_estimator #(
       logic [D_W-1:0] remainder_next;
       logic [1:0]     digit;
 
-      assign load    = token[SETUP] & (divider_select == 1'(d));
+      assign load    = token[LOAD] & (divider_select == 1'(d));
       assign shifted = {remainder[d], 2'b00};
 
       assign less_one   = {1'b0, shifted} - {3'b000, divisor[d]};
@@ -305,19 +328,19 @@ module ratio_estimator #(
         end else begin
           divider_done[d] <= busy[d] & (step_count[d] == 3'(STEPS - 1));
           if (load) begin
-            remainder[d]        <= magnitude[D_W-1:0];
-            divisor[d]          <= energy;
-            divisor_triple[d]   <= energy_triple;
-            quotient[d]         <= '0;
+            remainder[d]        <= first_remainder;
+            divisor[d]          <= setup_energy;
+            divisor_triple[d]   <= setup_triple;
+            quotient[d]         <= 15'(first_digit);
             step_count[d]       <= '0;
             busy[d]             <= 1'b1;
             divider_user[d]     <= issue_user;
             divider_update[d]   <= issue_update;
-            divider_negative[d] <= negative;
+            divider_negative[d] <= setup_negative;
             divider_saturate[d] <= saturate;
           end else if (busy[d]) begin
             remainder[d]  <= remainder_next;
-            quotient[d]   <= {quotient[d][13:0], digit};
+            quotient[d]   <= {quotient[d][12:0], digit};
             step_count[d] <= step_count[d] + 1'b1;
             busy[d]       <= step_count[d] != 3'(STEPS - 1);
           end
@@ -330,15 +353,12 @@ module ratio_estimator #(
     // Result
     // =========================================================================
 
-    // The quotient carries one extra bit, floor(|N| 2^16 / D), which is dropped
     logic        result_owner;
-    logic [14:0] result_quotient;
     logic [14:0] result_magnitude;
     logic [15:0] result_e;
 
     assign result_owner     = divider_done[1];
-    assign result_quotient  = 15'(quotient[result_owner] >> 1);
-    assign result_magnitude = divider_saturate[result_owner] ? 15'h7fff : result_quotient;
+    assign result_magnitude = divider_saturate[result_owner] ? 15'h7fff : quotient[result_owner];
 
     always_comb begin
       result_e = '0;
@@ -368,7 +388,7 @@ module ratio_estimator #(
     // verilator lint_off SYNCASYNCNET
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(token[SETUP] && busy[divider_select]));
+        assert (!(token[LOAD] && busy[divider_select]));
         assert (divider_done != 2'b11);
         assert (!(start && (ec >= 24'(1 << MAG_W) || ep >= 24'(1 << MAG_W))));
         assert (!(start && (|token[ISSUE:1])));
