@@ -87,6 +87,25 @@ module ratio_estimator #(
       return D_W'(sum);
     endfunction
 
+    // Whether value >= bound, as the carry out of value - bound from a balanced tree
+    // of generate and propagate terms. The subtractions give only the difference,
+    // since their carry chains are too slow for the digit select.
+    function automatic logic at_least(input logic [D_W+1:0] value, input logic [D_W+1:0] bound);
+      logic [63:0] carry;
+      logic [63:0] pass;
+      carry = '0;
+      pass  = '1;
+      carry[D_W+1:0] = value & ~bound;
+      pass[D_W+1:0]  = value | ~bound;
+      for (int span = 1; span < 64; span = 2 * span) begin
+        for (int i = 0; i + span < 64; i = i + 2 * span) begin
+          carry[i] = carry[i + span] | (pass[i + span] & carry[i]);
+          pass[i]  = pass[i + span] & pass[i];
+        end
+      end
+      return carry[0] | pass[0];
+    endfunction
+
     // =========================================================================
     // Issue
     // =========================================================================
@@ -236,18 +255,16 @@ module ratio_estimator #(
     // The first quotient bit is taken at the load, radix 2, so that seven radix-4
     // steps finish the 15 bits. Below saturation |N| < D <= 2^40, so 2 |N| fits D_W bits.
     logic           saturate;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [D_W+1:0] first_difference;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [D_W-1:0] first_shifted;
     logic           first_digit;
     logic [D_W-1:0] first_remainder;
     logic [D_W+1:0] setup_triple;
 
-    assign saturate         = setup_magnitude >= (N_W - 1)'(setup_energy);
-    assign first_difference = {1'b0, setup_magnitude[D_W-1:0], 1'b0} - {2'b00, setup_energy};
-    assign first_digit      = !first_difference[D_W+1];
-    assign first_remainder  = first_digit ? first_difference[D_W-1:0] : {setup_magnitude[D_W-2:0], 1'b0};
-    assign setup_triple     = {2'b00, setup_energy} + {1'b0, setup_energy, 1'b0};
+    assign saturate        = setup_magnitude >= (N_W - 1)'(setup_energy);
+    assign first_shifted   = {setup_magnitude[D_W-2:0], 1'b0};
+    assign first_digit     = at_least({1'b0, setup_magnitude[D_W-1:0], 1'b0}, {2'b00, setup_energy});
+    assign first_remainder = first_digit ? first_shifted - setup_energy : first_shifted;
+    assign setup_triple    = {2'b00, setup_energy} + {1'b0, setup_energy, 1'b0};
 
     // =========================================================================
     // Dividers
@@ -280,32 +297,30 @@ module ratio_estimator #(
 
       logic           load;
       logic [D_W+1:0] shifted;
-      // The two bits above a difference that is kept are zero, since it is below the divisor
-      // verilator lint_off UNUSEDSIGNAL
-      logic [D_W+2:0] less_one;
-      logic [D_W+2:0] less_two;
-      logic [D_W+2:0] less_three;
-      // verilator lint_on UNUSEDSIGNAL
+      logic [D_W-1:0] less_one;
+      logic [D_W-1:0] less_two;
+      logic [D_W-1:0] less_three;
       logic [D_W-1:0] remainder_next;
       logic [1:0]     digit;
 
       assign load    = token[LOAD] & (divider_select == 1'(d));
       assign shifted = {remainder[d], 2'b00};
 
-      assign less_one   = {1'b0, shifted} - {3'b000, divisor[d]};
-      assign less_two   = {1'b0, shifted} - {2'b00, divisor[d], 1'b0};
-      assign less_three = {1'b0, shifted} - {1'b0, divisor_triple[d]};
+      // A difference that is kept is below the divisor, so D_W bits hold it
+      assign less_one   = shifted[D_W-1:0] - divisor[d];
+      assign less_two   = shifted[D_W-1:0] - {divisor[d][D_W-2:0], 1'b0};
+      assign less_three = shifted[D_W-1:0] - divisor_triple[d][D_W-1:0];
 
       always_comb begin
-        if (!less_three[D_W+2]) begin
+        if (at_least(shifted, divisor_triple[d])) begin
           digit          = 2'd3;
-          remainder_next = less_three[D_W-1:0];
-        end else if (!less_two[D_W+2]) begin
+          remainder_next = less_three;
+        end else if (at_least(shifted, {1'b0, divisor[d], 1'b0})) begin
           digit          = 2'd2;
-          remainder_next = less_two[D_W-1:0];
-        end else if (!less_one[D_W+2]) begin
+          remainder_next = less_two;
+        end else if (at_least(shifted, {2'b00, divisor[d]})) begin
           digit          = 2'd1;
-          remainder_next = less_one[D_W-1:0];
+          remainder_next = less_one;
         end else begin
           digit          = 2'd0;
           remainder_next = shifted[D_W-1:0];
