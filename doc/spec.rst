@@ -486,3 +486,13 @@ free rows at which the first pass routed. The top cannot reach 52%, because
 the smallest square that holds the partition cluster leaves more free core
 than its own logic and SRAMs need, and no logic is added to close the gap.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+The ratio estimator is the only unit changed after the freeze. In R07
+(``runs/r07_freeze_route.rst``) the top missed setup at the slow corner by
+0.407 ns on eight endpoints of its divider, where the negation of ``N`` and
+its compare with ``D`` shared the cycle of the divider load. The magnitude
+and sign of ``N`` and the value of ``D`` are now registered one cycle before
+the load. The load takes the first quotient bit by a radix-2 step, and seven
+radix-4 steps take the other 14, each digit being chosen by compare trees
+that do not wait for the subtractions. The arithmetic of section 2.5, the
+record rate of section 3.3 and the latency of section 3.4 are unchanged.
