@@ -2,19 +2,19 @@ name,figure,value
 phlox_part,bench_correction_latency_cycles,33
 phlox_part,bench_cycles,11388
 phlox_part,bench_dwell_cycles,2048
-phlox_part,cell_area_um2,339792
+phlox_part,cell_area_um2,338968
 phlox_part,core_area_um2,957677
 phlox_part,die_area_um2,1.00071e+06
-phlox_part,excepted_endpoints,4470
+phlox_part,excepted_endpoints,4478
 phlox_part,exceptions,16
-phlox_part,hold_slack_ns,0.031196
+phlox_part,hold_slack_ns,0.051078
 phlox_part,max_delays_ns,8.68
 phlox_part,period_ns,8.68
-phlox_part,power_mw,18.546
-phlox_part,setup_slack_ns,0.796105
+phlox_part,power_mw,18.2992
+phlox_part,setup_slack_ns,0.224567
 phlox_part,synth_cells,18267
-phlox_part,timed_endpoints,14018
-phlox_part,wire_length_um,855374
+phlox_part,timed_endpoints,14022
+phlox_part,wire_length_um,847663
 phlox_top,bench_correction_latency_cycles,33
 phlox_top,bench_cycles,11388
 phlox_top,bench_dwell_cycles,2048
