@@ -65,11 +65,13 @@ PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
                phlox_part_slow.lib phlox_part_typ.lib phlox_part_fast.lib \
                phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
                phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
+               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc \
                phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
 TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
                phlox_top_slow.lib phlox_top_typ.lib phlox_top_fast.lib \
                phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
-               phlox_top.func.sdc phlox_top.shift.sdc
+               phlox_top.func.sdc phlox_top.shift.sdc \
+               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc
 
 handoff: top
 	rm -rf $(HANDOFF)
@@ -81,6 +83,13 @@ handoff: top
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  for pair in $(CORNER_NAMES); do \
 	    cp build/$$level/extract/6_final/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
+	  done; \
+	done
+	for level in phlox_part phlox_top; do \
+	  for mode in func shift; do \
+	    HANDOFF_LEVEL=$$level HANDOFF_BUILD=$(BUILD_ROOT)/$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level \
+	      PHLOX_ROOT=$(PHLOX_ROOT) $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$$level.$$mode.sdc.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF)/$$level.$$mode.sdc.log; exit 1; }; \
 	  done; \
 	done
 	cp build/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
