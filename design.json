@@ -53,7 +53,8 @@
       "tb/bin_source.sv",
       "tb/corr_checker.sv",
       "tb/ring_master.sv",
-      "tb/phlox_tb.sv"
+      "tb/phlox_tb.sv",
+      "tb/reset_checks.sv"
     ],
     "inc": [],
     "data": [
