@@ -53,8 +53,7 @@
       "tb/bin_source.sv",
       "tb/corr_checker.sv",
       "tb/ring_master.sv",
-      "tb/phlox_tb.sv",
-      "tb/reset_checks.sv"
+      "tb/phlox_tb.sv"
     ],
     "inc": [],
     "data": [

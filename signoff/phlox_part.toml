@@ -33,6 +33,17 @@ stage  = "layout"
 reason = "scan chains are stitched in the flow after placement; the RTL declares the ports with outputs tied low"
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# Reset release at the partition's own ports, which the top bench cannot see
+[[extra_bench]]
+top       = "part_reset_tb"
+files     = ["tb/part/part_reset_tb.sv"]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 

@@ -93,17 +93,3 @@ bind reset_sync reset_release_check #(
   .test_mode (test_mode),
   .q         (rst_n_out)
 );
-
-// The partition's bin_ready comes from a flip-flop under the synchronized
-// core reset, so it can load 1 on the third edge after the release at the
-// earliest, and on the first in test mode (interface.rst sections 1.1 and 3)
-bind phlox_part reset_release_check #(
-  .FUNC_EDGES (3),
-  .TEST_EDGES (1),
-  .EXACT      (1'b0)
-) u_ready_check (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .test_mode (test_mode),
-  .q         (bin_ready)
-);

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # run_bench.sh
-# Build the top-level testbench and run every run
+# Build the testbenches and run every run
 # =============================================================================
 
 set -euo pipefail
@@ -38,6 +38,9 @@ RUNS=(
   "+test=resets +reset=sweep +seed=7"
   "+test=resets +reset=estimate +seed=8"
 )
+PART_RUNS=(
+  "+seed=1"
+)
 
 # Build
 mkdir -p "$BUILD"
@@ -53,19 +56,39 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
   tb/cells/sg13g2_slgcp_1.sv "${RTL[@]}" "${BENCH[@]}" \
   > "$BUILD/build.log" 2>&1 || { tail -40 "$BUILD/build.log"; echo "build failed"; exit 1; }
 
+# Partition reset bench, the partition's extra bench in sign-off
+PART_RTL=()
+for module in phlox_pkg sync_bit reset_sync clock_gate sram_sp skid_stage ring_node bin_ingest \
+              dwell_store lag_correlator record_out part_regs phlox_part; do
+  PART_RTL+=("$RTL_DIR/$module.sv")
+done
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+  --x-assign unique --x-initial unique -DFUNCTIONAL --top-module part_reset_tb -Mdir "$BUILD/part_obj" \
+  "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  tb/cells/sg13g2_slgcp_1.sv "${PART_RTL[@]}" tb/part/part_reset_tb.sv \
+  > "$BUILD/part_build.log" 2>&1 || { tail -40 "$BUILD/part_build.log"; echo "build failed"; exit 1; }
+
 # Runs
 failed=0
 count=0
 start=$(date +%s.%N)
-for run in "${RUNS[@]}"; do
+for run in "${RUNS[@]}" "${PART_RUNS[@]/#/part }"; do
   [[ -z $ONLY || $run == *"$ONLY"* ]] || continue
   count=$((count + 1))
+  binary=$BUILD/obj/Vphlox_tb
+  if [[ $run == "part "* ]]; then
+    binary=$BUILD/part_obj/Vpart_reset_tb
+    run=${run#part }
+  fi
   name=$(echo "${run#+}" | sed 's/ +verilator.*//; s/ +/,/g')
+  [[ $binary == */Vphlox_tb ]] || name=part_reset,$name
   log="$BUILD/${name//[=,]/_}.log"
   run_start=$(date +%s.%N)
   set +e
   # shellcheck disable=SC2086
-  timeout 120 "$BUILD/obj/Vphlox_tb" $run +period_ns=8.68 > "$log" 2>&1
+  timeout 120 "$binary" $run +period_ns=8.68 > "$log" 2>&1
   code=$?
   set -e
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
