@@ -47,6 +47,13 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
+# Flat timing holds each partition input to the partition's hold budget, so
+# outside data may change no earlier than the mean clock at the partition's
+# registers, which its Liberty view does not carry. R10 read u_part2's bin
+# inputs 25 ps early at the fast corner with +0.104 ns of flat hold, so hold
+# repair asks 0.15 ns more at the partition clock pins.
+set_clock_uncertainty -hold 0.15 [get_pins u_part*/clk]
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 set_case_analysis 0 [get_ports {scan_en test_mode}]
