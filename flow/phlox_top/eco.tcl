@@ -37,6 +37,51 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# -----------------------------------------------------------------------------
+# Partition hold budget
+# -----------------------------------------------------------------------------
+
+# Flat timing holds each partition input to the partition's hold budget, so
+# that outside data changes no earlier than the mean clock at the partition's
+# registers. The partition's Liberty view carries only the inside hold check,
+# which left u_part2's bin inputs 25 ps inside that budget in R10 at a top
+# hold slack of 0.18 ns. An input with less than 0.30 ns of hold slack and
+# more than 1.5 ns of setup slack gets a delay cell beside its pin.
+set dbu          [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set hold_cells   0
+foreach pin [get_pins u_part*/*] {
+  set name [get_full_name $pin]
+  if {[get_property $pin direction] ne "input" ||
+      [regexp {/(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$} $name]} {
+    continue
+  }
+  set hold  [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold eq "" || $hold >= 0.30 || $setup <= 1.5} {
+    continue
+  }
+  lassign [split $name /] inst_name term_name
+  set part  [$block findInst $inst_name]
+  set iterm [$part findITerm $term_name]
+  set net   [$iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box   [$part getBBox]
+  set step  [expr {round(15.0 * $dbu)}]
+  set cell_y [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? [$box yMax] + $step : [$box yMin] - 2 * $step}]
+  set cell [odb::dbInst_create $block $delay_master "partition_hold_$hold_cells"]
+  set feed [odb::dbNet_create $block "partition_hold_feed_$hold_cells"]
+  $cell setLocation $pin_x $cell_y
+  $cell setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $feed
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $feed
+  puts [format "Partition hold cell %d at %s: hold %.3f ns, setup %.3f ns" $hold_cells $name $hold $setup]
+  incr hold_cells
+}
+puts "Partition hold cells: $hold_cells"
+
 # The corner extraction is sign-off's, so the margins cover only the long
 # spine wires that this round reroutes
 repair_design -slew_margin 10 -cap_margin 10
@@ -46,13 +91,6 @@ read_sdc $shift_sdc
 repair_timing -setup -repair_tns 100 -skip_buffering
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
-
-# Flat timing holds each partition input to the partition's hold budget, so
-# outside data may change no earlier than the mean clock at the partition's
-# registers, which its Liberty view does not carry. R10 read u_part2's bin
-# inputs 25 ps early at the fast corner with +0.104 ns of flat hold, so hold
-# repair asks 0.15 ns more at the partition clock pins.
-set_clock_uncertainty -hold 0.15 [get_pins u_part*/clk]
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
