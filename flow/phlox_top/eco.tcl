@@ -69,8 +69,8 @@ foreach pin [get_pins u_part*/*] {
   set box   [$part getBBox]
   set step  [expr {round(15.0 * $dbu)}]
   set cell_y [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? [$box yMax] + $step : [$box yMin] - 2 * $step}]
-  set cell [odb::dbInst_create $block $delay_master "partition_hold_$hold_cells"]
-  set feed [odb::dbNet_create $block "partition_hold_feed_$hold_cells"]
+  set cell [odb::dbInst_create $block $delay_master "partition_hold_${eco_to}_$hold_cells"]
+  set feed [odb::dbNet_create $block "partition_hold_feed_${eco_to}_$hold_cells"]
   $cell setLocation $pin_x $cell_y
   $cell setPlacementStatus PLACED
   $iterm disconnect
