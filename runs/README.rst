@@ -22,6 +22,9 @@ r05_top_route.rst           sign-off     top       -0.472    -31.9     +0.058   
 r06_freeze_outline_125.rst  clock tree   both      n/a       n/a       n/a      n/a   n/a         n/a
 r07_freeze_route.rst        sign-off     part      +0.796    0.000     +0.031   0     0           499,232
 r07_freeze_route.rst        sign-off     top       -0.407    -1.414    +0.049   0     0           507,249
+r08_top_utilization.rst     global route top       -0.080    n/a       n/a      0     n/a         503,927
+r09_partition_v2.rst        sign-off     part      +0.225    0.000     +0.051   0     0           498,408
+r10_top_closure.rst         sign-off     top       +0.368    0.000     +0.053   0     0           522,416
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast

@@ -26,7 +26,7 @@ the flow's nominal extraction read +0.08 ns. Three changes followed:
   carry tree rather than the sign of a full subtraction. Latency stays at 33
   cycles. At placement, on the R07 flow, worst setup went from -0.161 to
   +0.067 ns.
-- Every repair and ECO times at sign-off's corners (``runs/r09_partition_budgets_v2.rst``).
+- Every repair and ECO times at sign-off's corners (``runs/r09_partition_v2.rst``).
 - The top repairs every net to 1.0 ns of slew. In R07 the scan wires to the
   partitions ran on one ``sg13g2_buf_1`` each at 1.8 ns of slew.
 

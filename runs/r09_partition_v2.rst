@@ -1,5 +1,5 @@
 .. ============================================================================
-.. r09_partition_budgets_v2.rst
+.. r09_partition_v2.rst
 .. Partition on budgets version 2 with corner-true repair
 .. ============================================================================
 
