@@ -250,6 +250,9 @@ N3    ``--netlist``, routed netlists of R04 and    FAIL, ``corr_offset`` unknown
 N4    ``--final``, the same routed netlists        PASS, as R6
 N5    ``--final --part-netlist`` of a missing file FAIL, ``missing`` (no run)
 N6    ``--final``, routed netlists of run R07      PASS, as R6
+N7    ``--final``, routed netlists of R09 and R11  PASS, as R6
+B3    ``scripts/bin_latency.py`` on the RTL with   PASS, 3 cycles in groups 0 to
+      the restructured estimator                   3
 B1    ``scripts/bin_latency.py``                   PASS, 3 cycles in groups 0 to
                                                    3
 B2    ``--rtl``, copy with an extra skid stage     FAIL, 4 cycles in groups 0 to
@@ -429,6 +432,15 @@ F11   Table session on the F10 data, with one figure  FAIL, ``unparsed figure '1
 F12   ``scripts/flat_timing.sh`` on the sign-off      Done in 61 s, ``runs/flat_timing.rst``
       outputs of run R07 (freeze outline, flow of     (section 4.6)
       commit 2d5465c)
+F13   ``--budgets flow/sdc/phlox_part.v1.budgets.toml Done in 59 s,
+      --run`` on the sign-off outputs of R07, groups  ``runs/flat_timing_r07_v1.rst``, scan
+      split by direction (commit 23c2a0c)             inputs of ``u_part0`` and ``u_part1``
+                                                      miss (section 4.7)
+F14   ``make flat-timing`` on the sign-off outputs of Done in 44 s, ``u_part2`` bin inputs
+      R09 and R10, budgets version 2                  miss their hold budget by 25 ps at the
+                                                      fast corner (section 4.7)
+F15   ``make flat-timing`` on the sign-off outputs of Done in 75 s, no budget miss,
+      R09 and R11, budgets version 2                  ``runs/flat_timing.rst`` (section 4.7)
 ===== =============================================== =======================================
 
 Two faults of the script were found on the way and fixed before these runs.
@@ -512,6 +524,26 @@ port group of the four instances meets its budget. The top's tree reaches
 each partition's ``clk`` pin 1.0 to 1.1 ns after the source, so the
 partition's registers arrive at 2.41 to 2.58 ns on average, within 0.23 ns
 before the mean of the top registers that talk to them (2.63 to 2.65 ns).
+
+4.7 Budgets version 2
+---------------------
+
+The port groups of each instance are split by direction from commit
+e84b15c, so that ring and scan inputs and outputs get budgets of their own.
+Run F13 read R07 again against version 1 and gave the outside shares from
+which version 2 was derived (``doc/constraints.rst``, section 7).
+
+Run F14 found every group of R10 inside version 2 at the slow corner, but
+the bin inputs of ``u_part2`` 25 ps short of their hold budget at the fast
+corner, with +0.104 ns of flat hold. The top's ECO now puts a delay cell
+beside each partition input with little hold slack (run R11). In run F15
+every group of all four instances meets version 2 in both corners and
+modes. The tightest figures are the hold budgets of ``u_part1``'s scan
+inputs (+0.070 ns) and bin inputs (+0.078 ns) at the fast corner. Flat hold
+is +0.047 ns at the fast corner and +0.193 ns at the slow one, and flat
+setup is +0.362 ns, the same path as the top's own sign-off. The partition
+alone reads +0.051 ns of hold (R09), so the partition's hold margin of
+0.05 ns in its ECO leaves 4 ps after flat timing.
 
 5. Bench coverage
 =================
@@ -756,6 +788,8 @@ P2    Bench and tables of S8 (top) compiled by     Top chains 7, 13, 19 and 25
 S9    ``scripts/scan_shift.sh`` on the routed      PASS, 36 chains, 164 s
       netlists of run R07 (freeze outline, flow
       of commit 2d5465c)
+S10   ``scripts/scan_shift.sh`` on the routed      PASS, 36 chains, 112 s
+      netlists of runs R09 and R11
 ===== ============================================ ==================================
 
 Run S3 fails in the simulation alone, since the chain's wiring is intact.
