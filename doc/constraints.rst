@@ -245,7 +245,7 @@ The scan ports follow the top's scan wires. In ``shift`` the outside share of
 an input is the top's 10 ns budget and 2.44 ns of wire to ``u_part0``, where
 one ``sg13g2_buf_1`` drove about 2,000 um at 1.8 ns of slew. In ``func`` it is
 the top's 4.0 ns and the same wire. That wire is also repaired in the top
-flow from R08 on (section 7.3), so the measured shares are an upper bound.
+flow from R10 on (section 7.3), so the measured shares are an upper bound.
 
 7.2 Budget table
 ----------------
@@ -299,7 +299,14 @@ against them.
 The top flow repairs every net to a slew of 1.0 ns (``flow/phlox_top/load.tcl``),
 which Liberty's limit does not ask. On R07 this would have split the scan
 wires of section 7.1, which is where the outside share of ``scan_in`` came
-from. No top budget changed.
+from. In R11 the flat scan-input share of ``u_part0`` fell from 6.44 to
+4.79 ns at the slow corner in ``func``.
+
+The partition's Liberty view gives the top only the inside hold check of
+each input, not the hold budget. In R10 the bin inputs of ``u_part2`` missed
+their hold budget by 25 ps at the fast corner, so the top's ECO puts a delay
+cell beside every partition input with less than 0.30 ns of hold slack
+(run R11, ``runs/r11_top_hold_budget.rst``). No top budget changed.
 
 8. Checks run
 =============
