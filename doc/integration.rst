@@ -1,0 +1,791 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip
+.. ============================================================================
+
+===========================
+Phlox-FHS integration notes
+===========================
+
+Phlox-FHS is handed to the chip as one hard block, ``phlox_top``, a square
+of 2,363.04 um in IHP SG13G2 with its own power grid up to TopMetal2. It
+holds the correlator partition ``phlox_part`` in four places, and the
+partition is also handed over on its own. The chip connects the four bin
+streams on the west edge, the correction stream on the east edge, the
+register ring, the scan ports and the test controls on the north edge, two
+clocks, two resets and the supply straps.
+
+Measured figures of the partition come from run R09, which rebuilt it on
+port budgets version 2 with the flow of commit 2aa6f1c
+(``runs/r09_partition_v2.rst``). Measured figures of the top come from run
+R11, the top of R10 (``runs/r10_top_closure.rst``) with a hold step for the
+partition inputs in its ECO rounds, built at commit 4454371 on the R09
+partition (``runs/r11_top_hold_budget.rst``). Flat and boundary figures come
+from ``scripts/flat_timing.sh`` on the sign-off outputs of R09 and R11
+(``runs/flat_timing.rst``) and carry the top's run. Every table of measured
+figures carries the run of each row, so a later run replaces its rows.
+Constraint values are taken from the files named with them. Both levels are
+signed off, the partition in R09 and the top in R11, each with SIGNOFF PASS.
+The open items are listed in section 9.
+
+Coordinates are in micrometres from the lower-left corner of the level's
+own die, in its own frame.
+
+1. Outline
+==========
+
+1.1 Dies
+--------
+
+The following table gives the die and core of both levels, read from the
+routed databases. The area limits are the goals of
+``signoff/phlox_top.limits.toml`` and ``signoff/phlox_part.limits.toml``.
+
+=========== ==================== ================ ==================== ============== ============== ====
+Level       Die (um)             Core lower left  Core upper right     Die area (um2) Limit (um2)    Run
+=========== ==================== ================ ==================== ============== ============== ====
+phlox_top   2,363.04 x 2,363.04  (20.16, 22.68)   (2,342.88, 2,339.82) 5,583,958      5,584,000      R11
+phlox_part  1,131.36 x 884.52    (10.08, 11.34)   (1,121.28, 873.18)   1,000,711      1,001,000      R09
+=========== ==================== ================ ==================== ============== ============== ====
+
+1.2 Partition instances
+-----------------------
+
+The four instances are placed by name and fixed in the top's database, as
+listed below. Each port edge faces the horizontal spine, so the bin and
+record ports of all four meet at its middle.
+
+=========== ====== ===================== ===================== =========================== ====
+Instance    Orient Lower-left corner     Upper-right corner    Position                    Run
+=========== ====== ===================== ===================== =========================== ====
+``u_part0`` MX     (20.16, 1,455.30)     (1,151.52, 2,339.82)  North-west, on the core top R11
+``u_part1`` R180   (1,211.52, 1,455.30)  (2,342.88, 2,339.82)  North-east, on the core top R11
+``u_part2`` R0     (20.16, 22.68)        (1,151.52, 907.20)    South-west, on the core     R11
+                                                               bottom
+``u_part3`` MY     (1,211.52, 300.00)    (2,342.88, 1,184.52)  South-east, on the keep-out R11
+=========== ====== ===================== ===================== =========================== ====
+
+1.3 Keep-out, channel and spines
+--------------------------------
+
+The regions of the top and their rules are given below. Their sizes are
+set in ``flow/phlox_top/config.mk`` and drawn by
+``flow/phlox_top/floorplan.tcl``, and the extents are those of the R11
+database.
+
+======================= ============================== ==========================================
+Region                  Extent (um)                    Rule
+======================= ============================== ==========================================
+Keep-out                (2,063.04, 0) to               No row, cell, pin or supply shape. An
+                        (2,363.04, 300.00)             obstruction on every routing and cut
+                                                       layer from Cont to TopMetal2
+Channel                 x 1,151.52 to 1,211.52         60.00 um between the partition columns.
+                        (60.00 um), full height        Signal wires and their buffers. Held to
+                                                       20% placement density beyond the spines
+                                                       during global placement. One TopMetal1
+                                                       supply pair runs on its centre
+West spine              y 907.20 to 1,455.30           Top logic and both loop SRAMs, each 70
+                        (548.10 um)                    um from the port edge it faces, of which
+                                                       40 um is its halo
+East spine              y 1,184.52 to 1,455.30         At least 180 um high. Correction queue,
+                        (270.78 um)                    with the correction pins at its east end
+Partition halo          10.08 um around each instance  Rows cut, hard placement blockage
+Strip under ``u_part3`` (1,211.52, 22.68) to           Hard placement blockage with rows kept,
+                        (2,063.04, 300.00)             so it holds no cells
+======================= ============================== ==========================================
+
+The keep-out is empty in the layout and the database.
+``scripts/check_floorplan.py`` found no instance, row, pin, supply shape or
+signal net in it on the routed top of R11. The top's LEF abstract obstructs
+it all the same (section 8.3).
+
+1.4 Top pins
+------------
+
+The top has 234 signal pins, all on the die edge, 0.20 um wide and 0.72 um
+deep. They are on Metal3 on the west and east edges and on Metal2 or Metal4
+on the north edge. The south edge has no pin. Positions are pin centres,
+y on the west and east edges and x on the north edge. A bus is given by
+the span of its bits. Its bits are not always in index order, and the
+fields of ``bin2`` and ``bin3`` interleave.
+
+The west edge holds the bin streams, the core clock and the core reset,
+listed below from north to south.
+
+======================= ==== ====== ========================= ====
+Ports                   Dir  Layer  y (um)                    Run
+======================= ==== ====== ========================= ====
+``bin0_end``            in   Metal3 1,359.12                  R11
+``bin0_valid``          in   Metal3 1,358.28                  R11
+``bin0_user[5:0]``      in   Metal3 1,353.24 to 1,357.44      R11
+``bin0_start``          in   Metal3 1,352.40                  R11
+``bin0_ready``          out  Metal3 1,351.56                  R11
+``bin0_q[7:0]``         in   Metal3 1,344.84 to 1,350.72      R11
+``bin0_index[4:0]``     in   Metal3 1,340.64 to 1,344.00      R11
+``bin0_i[7:0]``         in   Metal3 1,333.92 to 1,339.80      R11
+``bin1_end``            in   Metal3 1,237.32                  R11
+``bin1_valid``          in   Metal3 1,236.48                  R11
+``bin1_user[5:0]``      in   Metal3 1,231.44 to 1,235.64      R11
+``bin1_start``          in   Metal3 1,230.60                  R11
+``bin1_ready``          out  Metal3 1,229.76                  R11
+``bin1_q[7:0]``         in   Metal3 1,223.04 to 1,228.92      R11
+``bin1_index[4:0]``     in   Metal3 1,218.84 to 1,222.20      R11
+``bin1_i[7:0]``         in   Metal3 1,212.12 to 1,218.00      R11
+``clk``                 in   Metal3 1,211.28                  R11
+``rst_n``               in   Metal3 1,210.44                  R11
+``bin2_i[7:0]``         in   Metal3 1,129.80 to 1,150.80      R11
+``bin2_valid``          in   Metal3 1,149.96                  R11
+``bin2_q[7:0]``         in   Metal3 1,126.44 to 1,149.12      R11
+``bin2_user[5:0]``      in   Metal3 1,128.12 to 1,148.28      R11
+``bin2_index[4:0]``     in   Metal3 1,127.28 to 1,146.60      R11
+``bin2_ready``          out  Metal3 1,132.32                  R11
+``bin2_start``          in   Metal3 1,131.48                  R11
+``bin2_end``            in   Metal3 1,125.60                  R11
+``bin3_i[7:0]``         in   Metal3 1,008.00 to 1,029.00      R11
+``bin3_valid``          in   Metal3 1,028.16                  R11
+``bin3_q[7:0]``         in   Metal3 1,004.64 to 1,027.32      R11
+``bin3_user[5:0]``      in   Metal3 1,006.32 to 1,026.48      R11
+``bin3_index[4:0]``     in   Metal3 1,005.48 to 1,024.80      R11
+``bin3_ready``          out  Metal3 1,010.52                  R11
+``bin3_start``          in   Metal3 1,009.68                  R11
+``bin3_end``            in   Metal3 1,003.80                  R11
+======================= ==== ====== ========================= ====
+
+The north edge holds the ring, scan and test pins over the channel, listed
+below from west to east. Bits 0 and 10 to 15 of ``scan_out`` are on Metal2
+and the others on Metal4.
+
+=============================== ==== ====== ========================= ====
+Ports                           Dir  Layer  x (um)                    Run
+=============================== ==== ====== ========================= ====
+``scan_in[29:0]``               in   Metal2 1,153.92 to 1,208.64      R11
+``scan_out[29:16]``, ``[9:1]``  out  Metal4 1,153.92 to 1,208.64      R11
+``scan_out[15:10]``, ``[0]``    out  Metal2 1,158.72 to 1,204.80      R11
+``ring_clk``                    in   Metal2 1,169.28                  R11
+``scan_en``                     in   Metal2 1,171.20                  R11
+``ring_rst_n``                  in   Metal2 1,176.00                  R11
+``ring_in_data[7:0]``           in   Metal2 1,176.96 to 1,184.64      R11
+``ring_in_frame``               in   Metal2 1,181.76                  R11
+``ring_out_data[7:0]``          out  Metal2 1,185.60 to 1,192.32      R11
+``ring_out_frame``              out  Metal2 1,193.28                  R11
+``test_mode``                   in   Metal4 1,200.96                  R11
+=============================== ==== ====== ========================= ====
+
+The east edge holds the correction stream above the keep-out, listed below
+from north to south.
+
+======================= ==== ====== ========================= ====
+Ports                   Dir  Layer  y (um)                    Run
+======================= ==== ====== ========================= ====
+``corr_offset[15:0]``   out  Metal3 1,195.32 to 1,216.32      R11
+``corr_valid``          out  Metal3 1,212.12                  R11
+``corr_user[7:0]``      out  Metal3 1,197.00 to 1,211.28      R11
+``corr_ready``          in   Metal3 1,198.68                  R11
+======================= ==== ====== ========================= ====
+
+1.5 Partition pins
+------------------
+
+The partition has 365 signal pins, all on its north edge on Metal4, 0.20 um
+wide and 0.72 um deep. The table below gives their x positions in the
+partition's own frame, from west to east. In the top, the orientation of
+each instance (section 1.2) maps this edge onto the spine.
+
+======================= ==== ====== ========================= ====
+Ports                   Dir  Layer  x (um)                    Run
+======================= ==== ====== ========================= ====
+``ring_in_data[7:0]``   in   Metal4 505.92 to 512.64          R09
+``ring_in_frame``       in   Metal4 513.60                    R09
+``ring_out_data[7:0]``  out  Metal4 514.56 to 521.28          R09
+``ring_out_frame``      out  Metal4 522.24                    R09
+``ring_rst_n``          in   Metal4 523.20                    R09
+``rst_n``               in   Metal4 524.16                    R09
+``scan_en``             in   Metal4 525.12                    R09
+``test_mode``           in   Metal4 526.08                    R09
+``ring_clk``            in   Metal4 527.04                    R09
+``scan_out[5:0]``       out  Metal4 613.44 to 618.24          R09
+``scan_in[5:0]``        in   Metal4 619.20 to 624.00          R09
+``clk``                 in   Metal4 624.96                    R09
+``rec_data[295:0]``     out  Metal4 646.08 to 1,108.80        R09
+``bin_q[7:0]``          in   Metal4 648.96 to 719.04          R09
+``bin_ready``           out  Metal4 649.92                    R09
+``bin_end``             in   Metal4 655.68                    R09
+``bin_user[5:0]``       in   Metal4 659.52 to 706.56          R09
+``bin_index[4:0]``      in   Metal4 674.88 to 722.88          R09
+``bin_valid``           in   Metal4 683.52                    R09
+``bin_start``           in   Metal4 708.48                    R09
+``bin_i[7:0]``          in   Metal4 713.28 to 726.72          R09
+``rec_ready``           in   Metal4 862.08                    R09
+``rec_valid``           out  Metal4 863.04                    R09
+======================= ==== ====== ========================= ====
+
+2. Power
+========
+
+2.1 Supply pins
+---------------
+
+Both levels have one supply domain with the nets ``VDD`` and ``VSS``, and
+the SRAM supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are tied to them. The
+supply pins are the straps of the level's top supply layer, as listed
+below. Strap positions are the lower edge of the first and last strap for
+horizontal straps and the left edge for vertical ones.
+
+=========== ===== ========= ====== ====== ====== ========== ===================== ==================== ====
+Level       Net   Layer     Straps Width  Pitch  Direction  First to last strap   Length               Run
+                                   (um)   (um)
+=========== ===== ========= ====== ====== ====== ========== ===================== ==================== ====
+phlox_top   VDD   TopMetal2 30     5.00   75.60  Horizontal y 71.58 to 2,263.98   x 20.16 to 2,342.88  R11
+phlox_top   VSS   TopMetal2 31     5.00   75.60  Horizontal y 33.78 to 2,301.78   x 20.16 to 2,342.88  R11
+phlox_part  VDD   TopMetal1 15     2.20   75.60  Vertical   x 60.38 to 1,118.78   y 11.12 to 873.40    R09
+phlox_part  VSS   TopMetal1 15     2.20   75.60  Vertical   x 22.58 to 1,080.98   y 10.71 to 873.81    R09
+=========== ===== ========= ====== ====== ====== ========== ===================== ==================== ====
+
+The straps end 20.16 um inside the west and east die edges, and the four
+southernmost straps of each top net end at x 2,061.04, 2 um short of the
+keep-out. TopMetal2 is the kit's top metal, so the chip joins the top's
+straps on TopMetal2 itself, at their ends or with straps laid over them.
+
+2.2 Grids
+---------
+
+The top grid is built by ``flow/phlox_top/power.tcl``, as listed below.
+
+=================== ============ ========= =====================================
+Layer               Width (um)   Pitch     Use
+=================== ============ ========= =====================================
+Metal1              0.44         Rows      Cell rails
+TopMetal1           2.20         75.60     Straps over the top's own rows, one
+                                           pair on the channel centre
+TopMetal2           5.00         75.60     Straps over the whole die, the top's
+                                           supply pins
+Metal5              2.00         15.00     Grid over each loop SRAM, joined to
+                                           its Metal4 pins and to TopMetal1
+=================== ============ ========= =====================================
+
+The partition grid (``flow/phlox_part/power.tcl``) has the same Metal1
+rails and the same Metal5 grid over its two SRAMs. Its TopMetal1 straps of
+2.20 um at a pitch of 75.60 um are its supply pins, and it has nothing
+above them.
+
+The top joins each instance through a macro grid that has no straps of its
+own and only connects TopMetal1 to TopMetal2. The top's TopMetal2 straps run
+east to west across the partitions, whose TopMetal1 pins run north to
+south in every orientation, so each crossing of two straps of one net
+carries a TopVia2 array. The partition rows are counted in pairs so that
+the rails keep their position when the top mirrors the block.
+
+2.3 Power and IR drop
+---------------------
+
+The 3% static IR drop allowed on each rail is shared between the levels,
+with 2.0% for the partition (``signoff/phlox_part.limits.toml``) and 1.0%
+for the top (``signoff/phlox_top.limits.toml``). Sign-off analyses
+each level on its own, statically, with ideal supplies at its own supply
+pins at 1.20 V. The currents come from the power of the ``workload`` bench
+run at the typical corner, and the top takes each partition instance as a
+load of that partition's own figure. The results are given below.
+
+=========== ===== ========== =============== ============ ============ ====
+Level       Net   Share of   Measured drop   Measured     Power,       Run
+                  the 3%     (% of supply)   drop (mV)    workload
+                                                          (mW)
+=========== ===== ========== =============== ============ ============ ====
+phlox_part  VDD   2.0%       0.101           1.21         18.30        R09
+phlox_part  VSS   2.0%       0.089           1.07         18.30        R09
+phlox_top   VDD   1.0%       0.176           2.11         94.74        R11
+phlox_top   VSS   1.0%       0.147           1.76         94.74        R11
+=========== ===== ========== =============== ============ ============ ====
+
+The top's 94.74 mW counts each of the four partitions at the 18.30 mW of
+R09. For a partition cell in the top the two shares add up, and the sum of
+the two worst figures (R09 and R11) is 0.277% on VDD and 0.236% on VSS. The
+drop of the chip's own grid up to the top's TopMetal2 straps is in neither
+share. No dynamic drop was analysed.
+
+3. Clocks
+=========
+
+3.1 Periods and margins
+-----------------------
+
+Both clocks enter on their own pins and are asynchronous to each other in
+both modes. The figures below are those of ``flow/sdc/phlox_top.func.sdc``
+and ``flow/sdc/phlox_top.shift.sdc``, and the partition files use the same
+ones.
+
+============ ====== ============ ================== =================
+Clock        Mode   Period (ns)  Setup uncert. (ns) Hold uncert. (ns)
+============ ====== ============ ================== =================
+``clk``      func   8.68         0.261              0.050
+``ring_clk`` func   40.00        1.200              0.050
+``clk``      shift  40.00        1.200              0.050
+``ring_clk`` shift  40.00        1.200              0.050
+============ ====== ============ ================== =================
+
+Cell and net delays carry a derate of 5%, early and late. Sign-off times
+three corners (``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``). The kit has no standard-cell Liberty at -55 C, so the
+fast corner times the cells at -40 C and the SRAMs with their views at
+-55 C.
+
+The kit's extraction rules are nominal only, so sign-off's extraction writes
+one SPEF file per corner, with 1.12 times the nominal capacitance at the
+slow corner, 0.88 times at the fast one and the nominal capacitance at the
+typical one. The flow reads these files for its ECO rounds, its final report
+and the timing views, so flow and sign-off time the same wires. The flow's
+final report read setup within 27 ps and hold within 0 ps of sign-off in
+R09, and within 0 ps and 12 ps in R11.
+
+3.2 Insertion delay at the clock pins
+-------------------------------------
+
+The table below gives the mean clock arrival at each level's own registers,
+counted from its clock pin, with propagated clocks and extracted
+parasitics. Port skew is the largest difference between a port register's
+arrival and that mean. The partition figures are from its own sign-off,
+with an ``sg13g2_buf_4`` driving its clock pins. Both modes give the same
+figures.
+
+=========== ============ ======== ============ =========== ====
+Level       Clock        Corner   Mean arrival Port skew   Run
+                                  (ns)         (ns)
+=========== ============ ======== ============ =========== ====
+phlox_top   ``clk``      slow     2.365        0.090       R11
+phlox_top   ``clk``      typ      1.499        0.068       R11
+phlox_top   ``clk``      fast     1.025        0.069       R11
+phlox_top   ``ring_clk`` slow     1.178        0.007       R11
+phlox_top   ``ring_clk`` typ      0.737        0.007       R11
+phlox_top   ``ring_clk`` fast     0.493        0.007       R11
+phlox_part  ``clk``      slow     1.497        0.098       R09
+phlox_part  ``clk``      typ      0.955        0.070       R09
+phlox_part  ``clk``      fast     0.652        0.046       R09
+phlox_part  ``ring_clk`` slow     0.481        0.010       R09
+phlox_part  ``ring_clk`` typ      0.303        0.007       R09
+phlox_part  ``ring_clk`` fast     0.205        0.008       R09
+=========== ============ ======== ============ =========== ====
+
+The sign-off reports also give a clock skew over all registers of
+0.406 ns for the top (R11) and 0.256 ns for the partition (R09), without
+naming the corner. The worst clock slew at the typical corner is 101.9 ps
+at the top (R11) and 67.6 ps in the partition (R09).
+
+3.3 Partition boundaries
+------------------------
+
+Flat timing of R11 gives the arrivals below, in ns from the top's clock
+pins, each midway between the early and late arrival of the rising edge.
+The pin figure is taken at the first cell inside the partition's
+clock pin. The partition mean is over all of its flip-flops on that clock,
+and the outside mean over the top registers that launch into or capture
+from its ports. Skew is the partition mean less the outside mean, and the
+worst pair is the largest difference between one register of each set.
+Shift mode gives the same figures.
+
+========= ============ ====== ====== ========= ========= ====== ========== ====
+Instance  Clock        Corner Pin    Partition Outside   Skew   Worst pair Run
+                                     mean      mean
+========= ============ ====== ====== ========= ========= ====== ========== ====
+u_part0   ``clk``      slow   +0.877 +2.228    +2.390    -0.162 +0.382     R11
+u_part0   ``ring_clk`` slow   +0.797 +1.258    +1.225    +0.033 +0.091     R11
+u_part1   ``clk``      slow   +0.949 +2.341    +2.382    -0.041 +0.269     R11
+u_part1   ``ring_clk`` slow   +0.794 +1.234    +1.276    -0.043 +0.061     R11
+u_part2   ``clk``      slow   +1.077 +2.485    +2.388    +0.097 +0.291     R11
+u_part2   ``ring_clk`` slow   +0.812 +1.279    +1.227    +0.052 +0.074     R11
+u_part3   ``clk``      slow   +0.944 +2.334    +2.387    -0.053 +0.276     R11
+u_part3   ``ring_clk`` slow   +0.787 +1.224    +1.279    -0.055 +0.070     R11
+u_part0   ``clk``      fast   +0.379 +0.989    +1.032    -0.043 +0.168     R11
+u_part0   ``ring_clk`` fast   +0.350 +0.556    +0.541    +0.015 +0.072     R11
+u_part1   ``clk``      fast   +0.421 +1.050    +1.023    +0.027 +0.109     R11
+u_part1   ``ring_clk`` fast   +0.351 +0.550    +0.570    -0.019 +0.038     R11
+u_part2   ``clk``      fast   +0.486 +1.124    +1.030    +0.094 +0.180     R11
+u_part2   ``ring_clk`` fast   +0.362 +0.572    +0.545    +0.027 +0.044     R11
+u_part3   ``clk``      fast   +0.417 +1.044    +1.028    +0.017 +0.101     R11
+u_part3   ``ring_clk`` fast   +0.346 +0.542    +0.570    -0.028 +0.039     R11
+========= ============ ====== ====== ========= ========= ====== ========== ====
+
+4. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through
+the two-stage ``reset_sync`` of their own clock at each level. The top
+passes its ``rst_n`` and ``ring_rst_n`` pins to the partitions unchanged.
+What each reset does alone is given below (``doc/spec.rst``, section 4.2).
+
+================== ==========================================================
+Reset              Effect
+================== ==========================================================
+``rst_n``          Clears the core domain of the top and every partition,
+                   and the configuration registers return to their reset
+                   values. An open transfer is aborted. The ring keeps
+                   running, and each node answers READ and WRITE with
+                   CORE_RESET until its core has left reset. After the
+                   release the top clears both loop SRAMs in 256 ``clk``
+                   cycles, and ``bin<g>_ready`` stays low until that sweep
+                   ends
+``ring_rst_n``     Clears the ring side of every node. A node in ring reset
+                   drives an idle ring (``frame`` low), so a frame that
+                   passes it is lost. After the release a node waits for
+                   ``ring_in_frame`` low before it takes a header. The core
+                   keeps running
+Both               Both of the above
+================== ==========================================================
+
+Either reset, alone or with the other, must stay low for at least 160 ns
+(four ``ring_clk`` periods) with both clocks running. No order is required
+between them, and they may overlap in either order. The bench runs
+``+test=resets`` with ``+reset=core``, ``+reset=ring`` and ``+reset=both``,
+which apply each reset alone and both in either order, and with
+``+reset=sweep`` and ``+reset=estimate``, which assert a reset in each cycle
+of a transfer (``tb/README.rst``). All five pass on the RTL, the synthesized
+and the routed netlists in the sign-offs of R09 and R11. The four-state
+reset simulation of ``doc/checks.rst`` runs ``func`` only and releases both
+resets together.
+
+With ``test_mode`` at 1 the synchronizers pass the reset pins straight
+through, so that the tester controls the resets. The reset pins are bounded
+to 8.68 ns from the pin, and their paths have no hold check. The timing of
+the top's reset paths in R11 is given below.
+
+================================ ====== ====== ============ ====
+Check                            Mode   Corner Slack (ns)   Run
+================================ ====== ====== ============ ====
+Recovery, after ``reset_sync``   func   slow   +3.151       R11
+Removal, after ``reset_sync``    func   fast   +0.468       R11
+Recovery, from the ``rst_n`` pin shift  slow   +2.040       R11
+Removal, from the pins           shift  all    not reported R11
+================================ ====== ====== ============ ====
+
+5. Scan
+=======
+
+Every flip-flop is a scan flip-flop. Shift mode holds ``test_mode`` and
+``scan_en`` at 1 and runs both clocks at 25 MHz (40 ns). Each chain stays
+inside one clock and one level, so no lockup latch is needed and no phase
+relation between the two clocks is required. The top's chains are listed
+below. Chain ``k`` of ``u_part<g>`` is top chain ``6 + 6g + k`` and is
+wired from ``scan_in[6+6g+k]`` to the partition's ``scan_in[k]`` and from
+its ``scan_out[k]`` to ``scan_out[6+6g+k]`` through buffering alone, with
+no top flip-flop on the way.
+
+========================= ============== ============ ============== ==========
+Top chains                Belongs to     Clock        Length (flops) Run
+========================= ============== ============ ============== ==========
+0                         top            ``clk``      440            R11
+1, 2, 3, 4                top            ``clk``      439            R11
+5                         top            ``ring_clk`` 87             R11
+6+6g, 8+6g                ``u_part<g>``  ``clk``      432            R09
+                          chains 0, 2
+7+6g, 9+6g, 10+6g         ``u_part<g>``  ``clk``      431            R09
+                          chains 1, 3, 4
+11+6g                     ``u_part<g>``  ``ring_clk`` 64             R09
+                          chain 5
+========================= ============== ============ ============== ==========
+
+The top's 30 chains hold 11,167 flip-flops, of which 2,221 are in each
+partition. The longest chain has 440 flip-flops. Run S10 of
+``scripts/scan_shift.sh`` (``doc/checks.rst``, section 6) traced the chains
+with ``scripts/scan_chains.py`` on the routed netlists of R09 and R11 and
+shifted a pattern through all 36 chains of both levels on them, and every
+chain passed.
+
+The scan ports are given in ``doc/interface.rst`` and their budgets in
+section 7. The top has ``scan_in[29:0]``, ``scan_out[29:0]``, ``scan_en``
+and ``test_mode``, and the partition ``scan_in[5:0]`` and ``scan_out[5:0]``.
+The shift timing of R11 is given below.
+
+=============================== ======== ========= ====
+Check                           Corner   Slack     Run
+                                         (ns)
+=============================== ======== ========= ====
+Flat setup, shift               slow     +2.040    R11
+Flat hold, shift                fast     +0.047    R11
+=============================== ======== ========= ====
+
+In flat timing every ``scan_*`` port of the four instances meets the
+partition's version 2 budgets in both modes. The least margins are
++0.518 ns of setup at the ``scan_out`` ports of ``u_part2`` (slow corner)
+and +0.070 ns of hold at the ``scan_in`` ports of ``u_part1`` (fast corner),
+both in ``func`` (R11). Capture cycles (``test_mode`` at 1 and ``scan_en``
+at 0) and the ``scan_en`` transitions are timed in neither mode and are not
+simulated. No compression, test controller or boundary scan is included.
+
+6. Register ring
+================
+
+The ring is an 8-bit daisy chain on ``ring_clk`` that the chip's ring master
+drives into ``ring_in_*`` and takes back from ``ring_out_*``. Inside the
+block it passes the nodes in the hop order below. Each node delays the ring
+by one ``ring_clk`` cycle, so a byte leaves the top five cycles after it
+enters. Frames, commands, status codes and registers are specified in
+``doc/interface.rst``, sections 4 and 5.
+
+==== ============ ======================================================
+Hop  Node         Link
+==== ============ ======================================================
+0    Top node     From ``ring_in_*`` of the top
+1    ``u_part0``  From the top node
+2    ``u_part1``  From ``u_part0``
+3    ``u_part2``  From ``u_part1``
+4    ``u_part3``  From ``u_part2``, and drives ``ring_out_*`` of the top
+==== ============ ======================================================
+
+The ring budgets are given below with the least margin measured against
+them. The partition's ring budgets are the same in versions 1 and 2
+(``signoff/phlox_part.toml``). They are derived in ``doc/constraints.rst``,
+section 6.1, so that two neighbouring nodes leave 5.2 ns for the wire
+between them and ``u_part3`` leaves 4.0 ns for its wire to the top's
+``ring_out_*``.
+
+========================== ======== ======== ======================================= ====
+Ports                      Input    Output   Least margin                            Run
+                           (ns)     (ns)
+========================== ======== ======== ======================================= ====
+Top, ``ring_in_*``         18.00    n/a      +17.513 ns setup from                   R11
+                                             ``ring_in_frame`` (slow, func)
+Top, ``ring_out_*``        n/a      18.00    +18.685 ns setup from ``u_part3`` to    R11
+                                             ``ring_out_data[3]`` (slow, shift)
+Partition, ``ring_*``      22.00    22.00    +2.739 ns setup against the budget      R11
+                                             (``u_part3``, ``ring_out_*``, slow)
+Partition, ``ring_*``      22.00    22.00    +0.109 ns hold against the budget       R11
+                                             (``u_part0``, ``ring_in_*``, fast)
+========================== ======== ======== ======================================= ====
+
+7. Top port budgets and loads
+=============================
+
+The top's port budgets are the specification's limits, except for the scan
+ports in ``func``, for which the specification sets none. Each budget is
+the maximum delay that the chip may take outside the pin, counted from the
+mean arrival of the port's clock at the top's port registers. That arrival
+is 2.365 ns after the ``clk`` pin and 1.178 ns after the ``ring_clk`` pin
+at the slow corner in R11 (section 3.2), so a chip budget counted from the
+pins must add it. The resolved SDC files of the hand-off name a register
+that stands for that mean (section 8.4). Every minimum delay is 0 ns. The
+budgets of ``flow/sdc/phlox_top.func.sdc`` and
+``flow/sdc/phlox_top.shift.sdc`` are listed below.
+
+============================== ============ ====== ========== ===========
+Ports                          Clock        Mode   Input (ns) Output (ns)
+============================== ============ ====== ========== ===========
+``bin<g>_*``                   ``clk``      both   4.30       4.30
+``corr_*``                     ``clk``      both   3.50       3.50
+``ring_in_*``, ``ring_out_*``  ``ring_clk`` both   18.00      18.00
+``scan_in``, ``scan_out``      chain's      shift  10.00      10.00
+``scan_in``, ``scan_out``      chain's      func   4.00       4.00
+============================== ============ ====== ========== ===========
+
+Chains 5, 11, 17, 23 and 29 run on ``ring_clk`` and all others on ``clk``.
+The reset pins have no budget and are bounded to 8.68 ns from the pin
+(section 4). The files assume the environment below.
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+Input drive                     ``sg13g2_buf_4`` on every input, clocks
+                                included
+Output load                     20 fF on every output
+Derate                          5%, early and late, on cells and nets
+=============================== ===============================================
+
+Every port of the top meets a buffer before any logic (sign-off check
+``port_buffers``, R11). The worst port paths of R11 are given below. The
+sign-off reports list the five worst paths of each clock, so an input path
+appears only where it is among them.
+
+============= ====== ====== =================================================== ====
+Check         Mode   Corner Slack (ns) and path                                 Run
+============= ====== ====== =================================================== ====
+Output setup  func   slow   +1.392, ``u_part2/scan_out[3]`` to ``scan_out[21]`` R11
+Output setup  func   typ    +2.574, the same path                               R11
+Output hold   func   slow   +0.500, at ``bin0_ready``                           R11
+Output hold   func   fast   +0.170, at ``bin0_ready``                           R11
+Input setup   func   slow   +17.513, ``ring_in_frame`` into the top ring node   R11
+Input setup   func   slow   ``bin<g>_*`` and ``corr_ready`` not reported        R11
+Input setup   func   typ    +1.980, ``bin3_user[3]`` into the first skid stage  R11
+Input setup   func   fast   +2.776, the same path                               R11
+Input hold    func   fast   +0.053, ``bin2_q[3]`` into the first skid stage     R11
+============= ====== ====== =================================================== ====
+
+8. Hand-off views
+=================
+
+8.1 Files
+---------
+
+``make handoff`` first builds both levels (``make top``), empties
+``build/handoff/`` and writes the files below into
+``build/handoff/phlox_part/`` and ``build/handoff/phlox_top/``, where
+``<corner>`` stands for ``slow``, ``typ`` and ``fast`` and ``<mode>`` for
+``func`` and ``shift``. The target fails if any of the files is missing.
+
+=========== ==================================== ==============================================
+Level       File                                 Content
+=========== ==================================== ==============================================
+phlox_part  ``phlox_part.gds``                   Layout with cells and SRAMs
+phlox_part  ``phlox_part.v``                     Routed netlist, without filler cells
+phlox_part  ``phlox_part.lef``                   Abstract
+phlox_part  ``phlox_part_<corner>.lib``          Timing model of the corner
+phlox_part  ``phlox_part_<corner>.spef``         Parasitics, sign-off's extraction of the
+                                                 corner
+phlox_part  ``phlox_part.<mode>.sdc``            Constraints of the mode, budgets version 2
+phlox_part  ``phlox_part.<mode>.resolved.sdc``   The same constraints with the reference
+                                                 register of each port delay written out
+phlox_part  ``phlox_part.budgets.toml``          Port budgets version 2, the
+                                                 ``[[timing.port]]`` tables of
+                                                 ``signoff/phlox_part.toml``
+phlox_part  ``phlox_part.v1.<mode>.sdc``         Constraints of the mode, budgets version 1
+phlox_part  ``phlox_part.v1.budgets.toml``       Port budgets version 1
+phlox_top   ``phlox_top.gds``                    Layout with the partition cell left empty
+phlox_top   ``phlox_top_flat.gds``               Layout with the partition layout in all
+                                                 four places
+phlox_top   ``phlox_top.v``                      Routed netlist, without filler cells. It
+                                                 instantiates ``phlox_part`` four times,
+                                                 whose module is the partition netlist
+phlox_top   ``phlox_top.lef``                    Abstract
+phlox_top   ``phlox_top_<corner>.lib``           Timing model of the corner
+phlox_top   ``phlox_top_<corner>.spef``          Parasitics of the top's own nets, sign-off's
+                                                 extraction of the corner
+phlox_top   ``phlox_top.<mode>.sdc``             Constraints of the mode
+phlox_top   ``phlox_top.<mode>.resolved.sdc``    The same constraints with the reference
+                                                 register of each port delay written out
+=========== ==================================== ==============================================
+
+The hand-off of R09 and R11 holds these files, and its layouts are those
+that the sign-offs of R09 and R11 read.
+
+8.2 Partition constraint sets
+-----------------------------
+
+The partition's constraints are handed over in two versions, each as an SDC
+file per mode and a set of port budgets, as listed below. Version 2 is the
+active set.
+
+======= ========================================== ====================================== ======================================
+Version Source files                               Hand-off files                         Status
+======= ========================================== ====================================== ======================================
+2       ``flow/sdc/phlox_part.func.sdc``,          ``phlox_part.<mode>.sdc``,             Derived in ``doc/constraints.rst``,
+        ``flow/sdc/phlox_part.shift.sdc`` and the  ``phlox_part.<mode>.resolved.sdc``     section 7. Signed off in R09. Met by
+        ``[[timing.port]]`` tables of              and ``phlox_part.budgets.toml``        every instance at both corners and in
+        ``signoff/phlox_part.toml``                                                       both modes in the flat timing of R11
+1       ``flow/sdc/phlox_part.v1.func.sdc``,       The same names as the source files     Derived in ``doc/constraints.rst``,
+        ``flow/sdc/phlox_part.v1.shift.sdc`` and                                          section 6. Met in the partition
+        ``flow/sdc/phlox_part.v1.budgets.toml``                                           sign-off of R07. Missed by the
+                                                                                          ``scan_*`` inputs of ``u_part0`` and
+                                                                                          ``u_part1`` in the flat timing of R07
+                                                                                          (``runs/flat_timing_r07_v1.rst``)
+======= ========================================== ====================================== ======================================
+
+Version 2 divides the time of the bin, record and scan ports afresh between
+the two sides, from the outside shares measured in the flat timing of R07,
+and keeps the ring budgets of version 1. A level that places the partition
+is checked against version 2.
+
+8.3 Notes on the views
+----------------------
+
+- The LEF abstracts carry no antenna figures (no ``ANTENNAGATEAREA`` or
+  ``ANTENNADIFFAREA``).
+- The top's LEF obstructs the whole die on every routing layer from Metal1
+  to TopMetal2, the keep-out included. A chip router that reads it will
+  neither use the keep-out nor route over the block. The partition's LEF
+  obstructs its core on Metal1 to TopMetal1.
+- The Liberty models are written one corner per session from the ``func``
+  SDC, with propagated clocks and sign-off's SPEF file of that corner,
+  without the input driving cell and with the source latency at 0. No
+  shift-mode model is handed off, so shift is timed on the netlists and
+  parasitics.
+- The partition's model carries the setup and hold checks of its own paths
+  at its pins, but not its port budgets. The top's hold repair sees the
+  partition through this model, and in R10 it left the ``bin_*`` inputs of
+  ``u_part2`` 25 ps inside their hold budget. The top's ECO rounds therefore
+  place a delay cell beside every partition input with less than 0.30 ns of
+  hold slack and more than 1.5 ns of setup slack (``flow/phlox_top/eco.tcl``),
+  43 cells in R11. A level that places the partition must check the budgets
+  itself, as ``scripts/flat_timing.sh`` does for the top.
+- The SPEF files are sign-off's own extraction of the final database. Apart
+  from the date line they are the files that sign-off timed in R09 and R11.
+- DRC and LVS of the top ran on the flat GDS with the partition and the
+  SRAMs as black boxes (R11). The partition was checked in its own
+  sign-off (R09), and the SRAMs are the kit's.
+
+8.4 Reference register of the constraints
+-----------------------------------------
+
+Port delays are counted from the mean clock arrival at the level's own
+registers (section 7). The plain SDC files find that reference with
+``at_mean_arrival``, a procedure of the sign-off installation, which names
+one register of each clock whose clock pin then serves as the reference of
+every port delay on that clock. A chip timing set-up without the procedure
+reads the resolved files instead. ``flow/handoff_sdc.tcl`` writes them from
+a timed session of the final database, so each port delay carries the named
+register as its ``-reference_pin``.
+
+That session reads the slow corner without parasitics, so it names another
+register than sign-off did at each corner. The table below gives the clock
+arrival at the register named in the resolved ``func`` files less the mean
+arrival that sign-off counted from, both midway between early and late
+arrival and timed with sign-off's SPEF file of the corner. A negative
+figure is an earlier arrival.
+
+=========== ============ ========== ========== ========== ====
+Level       Clock        Slow (ns)  Typ (ns)   Fast (ns)  Run
+=========== ============ ========== ========== ========== ====
+phlox_part  ``clk``      -0.026     -0.015     -0.012     R09
+phlox_part  ``ring_clk`` -0.004     -0.004     -0.004     R09
+phlox_top   ``clk``      -0.017     -0.010     -0.012     R11
+phlox_top   ``ring_clk`` +0.007     +0.007     +0.007     R11
+=========== ============ ========== ========== ========== ====
+
+An earlier reference makes input setup and output hold that much looser,
+and input hold and output setup that much tighter, than sign-off read
+them. The shift files name the same registers as the ``func`` files.
+
+9. Left to the chip and open items
+==================================
+
+The block leaves the following to the chip:
+
+- Metal fill and density. No fill is drawn at either level, and the
+  density rules were not checked (DRC of R09 and R11).
+- Antenna checks above the block. The top's own nets pass its antenna
+  check (R11), but the LEF carries no antenna figures, so a chip wire into
+  a top pin cannot be judged against the gates behind it. Inside the top
+  the same gap at the partition pins is covered by one ``sg13g2_antennanp``
+  diode beside each partition input and each top gate that a partition
+  output drives (1,200 diodes in R11). The top's antenna check could not
+  judge the partition inputs.
+- The supply from the chip grid to the top's TopMetal2 straps, and the drop
+  in it (section 2.3).
+- Timing of capture cycles and of ``scan_en`` (section 5).
+
+The open items of the block are listed below, from ``signoff/pending`` and
+the open list of ``README.rst``. The only target missed is the top's
+utilization.
+
+============================ ================================================ ========
+Item                         Figure                                           Run
+============================ ================================================ ========
+Top utilization              40.2% against 52%                                R11
+``rec_data`` loads           64 of the 296 bits of each partition (the lag-0  R11
+                             sums and the two sign bits of each lag field)
+                             have no load at the top
+``rec_data`` cost            The 64 unloaded bits cost each partition 192     R07
+                             flip-flops (``sg13g2_sdfrbpq_1``, 12,192.8 um2),
+                             three per bit, and 64 output buffers
+                             (464.5 um2) that drive nothing else
+Top logic cells              19,705 against the planned 12,000                R11
+Surviving mutants            Partition 26 of 30 and 20 of 20 (control draw)   R09
+                             caught, survivors 7, 16, 17 and 22
+Surviving mutants            Top 28 of 30 and 19 of 20 (control draw)         R11
+                             caught, survivors 15, 21 and 105
+============================ ================================================ ========
+
+The utilization is set by the partition cluster, the keep-out and the east
+spine, and the three outlines tried are recorded in ``signoff/pending``. The
+cost of the unloaded ``rec_data`` bits was counted by instance name on the
+routed partition of R07. The three flip-flops of a bit are its output
+register and its entries 1 and 2 of the record queue, and the multiplexer
+cells were not counted. The argument for each surviving mutant is in
+``tb/README.rst``. Partition mutant 7 is caught by an extra partition
+bench, which the release draw does not count.
