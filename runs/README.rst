@@ -26,6 +26,8 @@ r08_top_utilization.rst     global route top       -0.080    n/a       n/a      
 r09_partition_v2.rst        sign-off     part      +0.225    0.000     +0.051   0     0           498,408
 r10_top_closure.rst         sign-off     top       +0.368    0.000     +0.053   0     0           522,416
 r11_top_hold_budget.rst     sign-off     top       +0.362    0.000     +0.053   0     0           523,062
+r12_release.rst             release      part      +0.225    0.000     +0.051   0     0           498,408
+r12_release.rst             release      top       +0.362    0.000     +0.053   0     0           523,062
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast
