@@ -448,10 +448,32 @@ def check_top(results, path, settings):
                  f"routing obstructions cover the keep-out on {len(routing & blocked)} of {len(routing)} layers")
 
     # Pin sides
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            pins[bterm.getName()] = [Box.of(box, dbu) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    sides = pin_side_rules(die, keepout, part_boxes)
+    check_pin_sides(results, level, "pins", pins, die, sides)
+
+    check_routing_layers(results, level, block, settings, limits, tech)
+    supply_limit = tech.findLayer(limits["routing"]["top_supply_layer"]).getRoutingLevel()
+    high = {box.getTechLayer().getName() for net in block.getNets() for swire in net.getSWires()
+            for box in swire.getWires() if not box.isVia() and box.getTechLayer().getRoutingLevel() > supply_limit}
+    results.item(level, "layers", not high, f"supply shapes above {limits['routing']['top_supply_layer']}: "
+                 f"{', '.join(sorted(high)) or 'none'}")
+    check_scan(results, level, block)
+    return die, keepout, sides
+
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+
+def pin_side_rules(die, keepout, part_boxes):
     west_spine = (part_boxes["u_part2"].y1, part_boxes["u_part0"].y0) if len(part_boxes) == 4 else None
     east_spine = (part_boxes["u_part3"].y1, part_boxes["u_part1"].y0) if len(part_boxes) == 4 else None
     channel = (part_boxes["u_part0"].x1, part_boxes["u_part1"].x0) if len(part_boxes) == 4 else None
-    rules = (
+    return (
         (re.compile(r"^(bin\d_.*|clk|rst_n)$"), "west", lambda s: west_spine and west_spine[0] <= s.y0 and s.y1 <= west_spine[1],
          "in the west spine"),
         (re.compile(r"^corr_"), "east", lambda s: east_spine and east_spine[0] <= s.y0 and s.y1 <= east_spine[1]
@@ -459,15 +481,14 @@ def check_top(results, path, settings):
         (re.compile(r"^(ring_.*|scan_.*|test_mode)$"), "north", lambda s: channel and channel[0] <= s.x0 and s.x1 <= channel[1],
          "over the channel"),
     )
+
+
+def check_pin_sides(results, level, check, pins, die, rules):
     placed = {side: 0 for _, side, _, _ in rules}
     wrong = {side: [] for _, side, _, _ in rules}
     unmatched = []
-    for bterm in block.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        name = bterm.getName()
+    for name, shapes in sorted(pins.items()):
         rule = next((rule for rule in rules if rule[0].match(name)), None)
-        shapes = [Box.of(box, dbu) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if rule is None or not shapes:
             unmatched.append(f"{name} has {'no side rule' if rule is None else 'no pin shape'}")
             continue
@@ -480,19 +501,166 @@ def check_top(results, path, settings):
         else:
             placed[side] += 1
     for _, side, _, text in rules:
-        results.item(level, "pins", not wrong[side] and placed[side] > 0,
+        results.item(level, check, not wrong[side] and placed[side] > 0,
                      f"{placed[side]} pins on the {side} edge {text}, {len(wrong[side])} off"
                      + (f", first {wrong[side][0]}" if wrong[side] else ""))
-    results.item(level, "pins", not unmatched, f"{len(unmatched)} pins without a side"
+    results.item(level, check, not unmatched, f"{len(unmatched)} pins without a side"
                  + (f", first {unmatched[0]}" if unmatched else ""))
 
-    check_routing_layers(results, level, block, settings, limits, tech)
-    supply_limit = tech.findLayer(limits["routing"]["top_supply_layer"]).getRoutingLevel()
-    high = {box.getTechLayer().getName() for net in block.getNets() for swire in net.getSWires()
-            for box in swire.getWires() if not box.isVia() and box.getTechLayer().getRoutingLevel() > supply_limit}
-    results.item(level, "layers", not high, f"supply shapes above {limits['routing']['top_supply_layer']}: "
-                 f"{', '.join(sorted(high)) or 'none'}")
-    check_scan(results, level, block)
+
+# -----------------------------------------------------------------------------
+# Top abstract
+# -----------------------------------------------------------------------------
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def clip_to_box(points, box):
+    # Sutherland-Hodgman against each side of the box
+    edges = ((lambda p: p[0] >= box.x0, lambda a, b: (box.x0, a[1] + (b[1] - a[1]) * (box.x0 - a[0]) / (b[0] - a[0]))),
+             (lambda p: p[0] <= box.x1, lambda a, b: (box.x1, a[1] + (b[1] - a[1]) * (box.x1 - a[0]) / (b[0] - a[0]))),
+             (lambda p: p[1] >= box.y0, lambda a, b: (a[0] + (b[0] - a[0]) * (box.y0 - a[1]) / (b[1] - a[1]), box.y0)),
+             (lambda p: p[1] <= box.y1, lambda a, b: (a[0] + (b[0] - a[0]) * (box.y1 - a[1]) / (b[1] - a[1]), box.y1)))
+    for inside, cross in edges:
+        clipped = []
+        for i, current in enumerate(points):
+            previous = points[i - 1]
+            if inside(current):
+                if not inside(previous):
+                    clipped.append(cross(previous, current))
+                clipped.append(current)
+            elif inside(previous):
+                clipped.append(cross(previous, current))
+        points = clipped
+        if not points:
+            break
+    return points
+
+
+def covered_area(shapes, box):
+    """Area of box that the union of the rectilinear shapes covers"""
+    rects = []
+    for points in shapes:
+        xs = sorted({x for x, _ in points})
+        ys = sorted({y for _, y in points})
+        if len(points) != 4 or len(xs) != 2 or len(ys) != 2:
+            # Rectilinear polygon: slice it into rectangles along its own x and y
+            for x0, x1 in zip(xs, xs[1:]):
+                for y0, y1 in zip(ys, ys[1:]):
+                    centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+                    if polygon_area(clip_to_box(points, Box(x0, y0, x1, y1))) > 1e-6 and \
+                            contains(points, centre):
+                        rects.append(Box(x0, y0, x1, y1))
+        else:
+            rects.append(Box(xs[0], ys[0], xs[1], ys[1]))
+    xs = sorted({r.x0 for r in rects} | {r.x1 for r in rects} | {box.x0, box.x1})
+    ys = sorted({r.y0 for r in rects} | {r.y1 for r in rects} | {box.y0, box.y1})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cell = Box(x0, y0, x1, y1)
+            if cell.intersection_area(box) > 0 and any(r.x0 <= x0 and x1 <= r.x1 and r.y0 <= y0 and y1 <= r.y1
+                                                       for r in rects):
+                area += cell.intersection_area(box)
+    return area
+
+
+def contains(points, point):
+    x, y = point
+    inside = False
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            inside = not inside
+    return inside
+
+
+def read_lef_macro(path):
+    """Size, pin shapes and obstruction shapes of the one macro in a LEF file"""
+    size = None
+    pins = {}
+    obstructions = []
+    pin = None
+    in_obs = False
+    layer = None
+    uses = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif words[0] == "OBS":
+            in_obs = True
+        elif words[0] == "USE" and pin is not None:
+            uses[pin] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON"):
+            values = [float(v) for v in words[1:] if v not in ("MASK",)]
+            if words[0] == "RECT":
+                x0, y0, x1, y1 = values[:4]
+                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+            else:
+                points = list(zip(values[0::2], values[1::2]))
+            if in_obs:
+                obstructions.append((layer, points, number))
+            elif pin is not None:
+                pins[pin].append((layer, points, number))
+            else:
+                raise ValueError(f"{path}:{number}: shape outside a pin or OBS")
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and len(words) == 1 and in_obs:
+            in_obs = False
+    if size is None:
+        raise ValueError(f"{path}: no SIZE")
+    return size, pins, obstructions, uses
+
+
+def check_top_lef(results, path, die, keepout, sides):
+    level = "phlox_top"
+    check = "abstract"
+    if not path or not Path(path).is_file():
+        results.item(level, check, False, f"top LEF {path} is missing")
+        return
+    size, pins, obstructions, uses = read_lef_macro(path)
+    results.item(level, check, abs(size[0] - (die.x1 - die.x0)) < 1e-3 and abs(size[1] - (die.y1 - die.y0)) < 1e-3,
+                 f"{path}: size {size[0]:.2f} x {size[1]:.2f} um, die {die.x1 - die.x0:.2f} x {die.y1 - die.y0:.2f}")
+
+    # Nothing of the macro in the keep-out, the outline polygon included
+    inside = []
+    for name, shapes in [(f"pin {pin}", shapes) for pin, shapes in pins.items()] + [("OBS", obstructions)]:
+        for layer, points, number in shapes:
+            if polygon_area(clip_to_box(points, keepout)) > 1e-6:
+                inside.append(f"{name} on {layer} (line {number})")
+    results.item(level, check, not inside, f"{len(inside)} shapes in the keep-out {keepout}"
+                 + (f", first {inside[0]}" if inside else ""))
+
+    # The rest of the die obstructed on every layer that the top draws
+    layers = {layer for layer, _, _ in obstructions if layer != "OVERLAP"}
+    supply_layers = {layer for pin, shapes in pins.items() if uses.get(pin) in ("POWER", "GROUND")
+                     for layer, _, _ in shapes}
+    uncovered = []
+    die_area = (die.x1 - die.x0) * (die.y1 - die.y0) - keepout.area
+    for layer in sorted(layers | supply_layers | {"OVERLAP"}):
+        shapes = [points for shape_layer, points, _ in obstructions if shape_layer == layer]
+        covered = covered_area(shapes, die) - covered_area(shapes, keepout)
+        if covered < die_area - 1e-3:
+            uncovered.append(f"{layer} {covered:.0f} of {die_area:.0f} um2")
+    results.item(level, check, layers and not uncovered,
+                 f"die less the keep-out obstructed on {', '.join(sorted(layers)) or 'no layer'}, "
+                 f"and given as the OVERLAP outline"
+                 + (f", short: {uncovered[0]}" if uncovered else ""))
+
+    # Signal pins on their edges
+    signal = {pin: [Box(min(x for x, _ in points), min(y for _, y in points),
+                        max(x for x, _ in points), max(y for _, y in points)) for _, points, _ in shapes]
+              for pin, shapes in pins.items() if uses.get(pin) not in ("POWER", "GROUND")}
+    check_pin_sides(results, level, "abstract pins", signal, die, sides)
 
 
 # -----------------------------------------------------------------------------
@@ -505,6 +673,7 @@ def main():
     parser.add_argument("--top-config", required=True)
     parser.add_argument("--part-db", required=True)
     parser.add_argument("--part-config", required=True)
+    parser.add_argument("--top-lef", required=True, help="the top's abstract as handed off")
     parser.add_argument("--util-fails", action="store_true",
                         help="count a utilization miss as a failure")
     args = parser.parse_args()
@@ -516,7 +685,8 @@ def main():
             sys.exit(1)
     try:
         check_partition(results, args.part_db, read_config(args.part_config))
-        check_top(results, args.top_db, read_config(args.top_config))
+        die, keepout, sides = check_top(results, args.top_db, read_config(args.top_config))
+        check_top_lef(results, args.top_lef, die, keepout, sides)
     except Exception:
         traceback.print_exc()
         print("FAIL  the check stopped before its end")

@@ -217,10 +217,25 @@ views:
 # Floorplan check
 # -----------------------------------------------------------------------------
 
-check: $(TOP_BUILD)/3_3_detail_place.odb
+# The placed top is checked with an abstract of its own; sign-off passes the
+# routed databases and the handed-off LEF
+TOP_CHECK_STAGE ?= 3_3_detail_place
+TOP_CHECK_LEF   ?= $(TOP_BUILD)/check/phlox_top.lef
+
+$(TOP_BUILD)/check/phlox_top.lef: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb $(PHLOX_ROOT)/flow/write_abstract.tcl \
+                                  $(PHLOX_ROOT)/flow/lef_keepout.py
+	mkdir -p $(dir $@) $(LOGS)
+	ABSTRACT_DB=$< ABSTRACT_LEF=$(TOP_BUILD)/check/phlox_top.abstract.lef \
+	  $(OPENROAD) $(PHLOX_ROOT)/flow/write_abstract.tcl > $(LOGS)/check_abstract.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/check_abstract.log; exit 1; }
+	python3 $(PHLOX_ROOT)/flow/lef_keepout.py $(TOP_BUILD)/check/phlox_top.abstract.lef $@ \
+	  --keepout-size $(KEEPOUT_SIZE)
+
+check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb $(TOP_CHECK_LEF)
 	openroad -python -exit $(PHLOX_ROOT)/scripts/check_floorplan.py \
-	  --top-db $(TOP_BUILD)/3_3_detail_place.odb --top-config $(FLOW_DIR)/config.mk \
-	  --part-db $(PART_PLACED) --part-config $(PHLOX_ROOT)/flow/phlox_part/config.mk
+	  --top-db $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb --top-config $(FLOW_DIR)/config.mk \
+	  --part-db $(PART_PLACED) --part-config $(PHLOX_ROOT)/flow/phlox_part/config.mk \
+	  --top-lef $(TOP_CHECK_LEF)
 
 clean:
 	rm -rf $(TOP_BUILD)
