@@ -106,9 +106,16 @@ handoff: top
 # -----------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command at each, then the own checks that
-# it does not make. Every step runs even after a failure.
+# it does not make. Every step runs even after a failure. The run's name, as
+# in make signoff RUN=R16, heads the flat timing table.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error make signoff needs the run's name, as in make signoff RUN=R16)
+endif
+endif
+
 signoff: handoff
-	scripts/signoff_all.sh
+	RUN="$(RUN)" scripts/signoff_all.sh
 
 # Sign-off outputs of both levels, or the placed ones with FLAT_TIMING_FLAGS=--placed
 flat-timing:

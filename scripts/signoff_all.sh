@@ -6,6 +6,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The run's name goes into the generated flat timing table
+if [ -z "${RUN:-}" ]; then
+  echo "signoff_all.sh: name the run, as in make signoff RUN=R16" >&2
+  exit 2
+fi
+
 mkdir -p build/signoff/logs
 failures=()
 
@@ -40,8 +46,9 @@ step scan-shift     scripts/scan_shift.sh
 step reset-sim      scripts/reset_sim.sh
 step reset-final    scripts/reset_sim.sh --final
 step bin-latency    python3 scripts/bin_latency.py
-step flat-timing    scripts/flat_timing.sh
-step floorplan      make --no-print-directory check-floorplan
+step flat-timing    scripts/flat_timing.sh --run "$RUN"
+step floorplan      make --no-print-directory check-floorplan TOP_CHECK_STAGE=6_final \
+                     PART_PLACED=build/phlox_part/6_final.odb TOP_CHECK_LEF=build/handoff/phlox_top/phlox_top.lef
 
 echo
 if [ ${#failures[@]} -ne 0 ]; then
