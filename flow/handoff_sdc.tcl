@@ -6,22 +6,75 @@
 # The project's SDC files take the mean clock arrival from a procedure of the
 # sign-off installation. Written from a timed session, the port delays carry
 # the reference pin that the procedure found, so the hand-off needs no tool.
+# The session holds all three sign-off corners with sign-off's SPEF, so the
+# procedure names the register nearest the mean at every corner at once.
 set level        $::env(HANDOFF_LEVEL)
 set build_dir    $::env(HANDOFF_BUILD)
+set mode         $::env(HANDOFF_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [glob $sram_dir/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
-  read_liberty $lib
-}
-if {$level eq "phlox_top"} {
-  read_liberty $build_dir/../phlox_part/views/phlox_part_slow.lib
-}
-read_db $build_dir/6_final.odb
+# Partition timing model read by the top, with %s for the corner
+set part_model   $build_dir/../phlox_part/views/phlox_part_%s.lib
 
-set mode $::env(HANDOFF_MODE)
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# The kit's fast standard cells are characterized at -40 C, its SRAMs at -55 C
+#        corner  standard cells    SRAMs
+set corners {
+  slow    slow_1p08V_125C   slow_1p08V_125C
+  typ     typ_1p20V_25C     typ_1p20V_25C
+  fast    fast_1p32V_m40C   fast_1p32V_m55C
+}
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+            RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+define_corners {*}[lmap {corner cells sram} $corners {set corner}]
+foreach {corner cells sram} $corners {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros {
+    read_liberty -corner $corner $sram_dir/lib/${macro}_$sram.lib
+  }
+  if {$level eq "phlox_top"} {
+    read_liberty -corner $corner [format $part_model $corner]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Layout and parasitics
+# -----------------------------------------------------------------------------
+
+# Each SPEF is read with its own divider, as sign-off reads it
+read_db $build_dir/6_final.odb
+foreach {corner cells sram} $corners {
+  set spef $build_dir/extract/6_final/parasitics/$cells.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
 set ::clock_tree_built 1
 read_sdc $::env(PHLOX_ROOT)/flow/sdc/$level.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Residual of each named register at each corner, for the log
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock register
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict get [::clock_arrival::at_vertex \
+    [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1] $clock]
+  dict for {corner mean} $means {
+    set arrival [dict get $arrivals $corner]
+    puts [format "REFERENCE %-8s %-4s mean %.6f ns  arrival %.6f ns  residual %+.2f ps  %s" \
+      $clock $corner [expr {$mean * 1e9}] [expr {$arrival * 1e9}] \
+      [expr {($arrival - $mean) * 1e12}] $register]
+  }
+}
+
 write_sdc -no_timestamp $::env(HANDOFF_DIR)/$level.$mode.resolved.sdc
