@@ -65,13 +65,13 @@ PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
                phlox_part_slow.lib phlox_part_typ.lib phlox_part_fast.lib \
                phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
                phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
-               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc \
+               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc phlox_part.reference.txt \
                phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
 TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
                phlox_top_slow.lib phlox_top_typ.lib phlox_top_fast.lib \
                phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
                phlox_top.func.sdc phlox_top.shift.sdc \
-               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc
+               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc phlox_top.reference.txt
 
 handoff: top
 	rm -rf $(HANDOFF)
@@ -92,6 +92,7 @@ handoff: top
 	      || { tail -n 20 $(HANDOFF)/$$level.$$mode.sdc.log; exit 1; }; \
 	  done; \
 	done
+	scripts/check_reference.sh --build $(BUILD_ROOT) --handoff $(HANDOFF)
 	cp build/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
 	cp flow/sdc/phlox_part.v1.func.sdc flow/sdc/phlox_part.v1.shift.sdc flow/sdc/phlox_part.v1.budgets.toml \
 	   $(HANDOFF)/phlox_part/
