@@ -62,13 +62,15 @@ CORNER_NAMES = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 # Every file of the hand-off, by level. The partition's constraints go in both
 # budget versions: v2 signs off, v1 is the set the first pass was built on.
 PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
-               phlox_part_slow.lib phlox_part_typ.lib phlox_part_fast.lib \
+               phlox_part_func_slow.lib phlox_part_func_typ.lib phlox_part_func_fast.lib \
+               phlox_part_shift_slow.lib phlox_part_shift_typ.lib phlox_part_shift_fast.lib \
                phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
                phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
                phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc \
                phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
 TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
-               phlox_top_slow.lib phlox_top_typ.lib phlox_top_fast.lib \
+               phlox_top_func_slow.lib phlox_top_func_typ.lib phlox_top_func_fast.lib \
+               phlox_top_shift_slow.lib phlox_top_shift_typ.lib phlox_top_shift_fast.lib \
                phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
                phlox_top.func.sdc phlox_top.shift.sdc \
                phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc
@@ -79,7 +81,8 @@ handoff: top
 	for level in phlox_part phlox_top; do \
 	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_func_*.lib \
+	     build/$$level/views/$${level}_shift_*.lib $(HANDOFF)/$$level/ && \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  for pair in $(CORNER_NAMES); do \
 	    cp build/$$level/extract/6_final/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \

@@ -7,6 +7,7 @@
 # sign-off installation. Written from a timed session, the port delays carry
 # the reference pin that the procedure found, so the hand-off needs no tool.
 set level        $::env(HANDOFF_LEVEL)
+set mode         $::env(HANDOFF_MODE)
 set build_dir    $::env(HANDOFF_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -16,11 +17,10 @@ foreach lib [glob $sram_dir/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
   read_liberty $lib
 }
 if {$level eq "phlox_top"} {
-  read_liberty $build_dir/../phlox_part/views/phlox_part_slow.lib
+  read_liberty $build_dir/../phlox_part/views/phlox_part_${mode}_slow.lib
 }
 read_db $build_dir/6_final.odb
 
-set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PHLOX_ROOT)/flow/sdc/$level.$mode.sdc
 set_propagated_clock [all_clocks]

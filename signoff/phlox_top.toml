@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name   = "phlox_part"
 lef    = "build/phlox_part/views/phlox_part.lef"
 gds    = "build/phlox_part/6_final.gds"
-lib    = { slow = "build/phlox_part/views/phlox_part_slow.lib", typical = "build/phlox_part/views/phlox_part_typ.lib", fast = "build/phlox_part/views/phlox_part_fast.lib" }
+lib    = { slow = "build/phlox_part/views/phlox_part_func_slow.lib", typical = "build/phlox_part/views/phlox_part_func_typ.lib", fast = "build/phlox_part/views/phlox_part_func_fast.lib" }
 report = "build/signoff/phlox_part/report.json"
 
 [[mode]]

@@ -27,8 +27,9 @@ route_stage = mkdir -p $(LOGS) && $(OPENROAD_ROUTE) $(FLOW_DIR)/$(1).tcl > $(LOG
 export PART_VIEW_STAGE ?= 6_final
 export PART_VIEWS      ?= $(PART_BUILD)/views
 VIEW_SOURCES = $(PART_BUILD)/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(SDC_FILE) \
-               $(PHLOX_ROOT)/flow/corner_rc.tcl \
+               $(PHLOX_ROOT)/flow/sdc/phlox_part.shift.sdc $(PHLOX_ROOT)/flow/corner_rc.tcl \
                $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef)
+PART_MODELS  = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_VIEWS)/phlox_part_$(mode)_$(corner).lib))
 
 STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -44,7 +45,7 @@ clock_tree: $(PART_BUILD)/4_1_clock_tree.odb
 route:      $(PART_BUILD)/5_4_eco.odb
 final:      $(PART_BUILD)/6_final.odb
 gds:        $(PART_BUILD)/6_final.gds
-views:      $(PART_VIEWS)/phlox_part_fast.lib
+views:      $(PART_VIEWS)/phlox_part.lef $(PART_MODELS)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -169,21 +170,25 @@ $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb $(PHLOX_ROOT)/flow/stream_g
 	$(PHLOX_ROOT)/flow/stream_gds.sh phlox_part $(PART_BUILD)/6_final.def $@ "$(STDCELL_LEF) $(ADDITIONAL_LEFS)" \
 	  "$(STDCELL_GDS) $(SRAM_GDS)" > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
 
-# One corner per session: with several loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top
-views_stage = mkdir -p $(PART_VIEWS) $(LOGS) && CORNER=$(1) $(OPENROAD) $(FLOW_DIR)/views.tcl \
-              > $(LOGS)/views_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(1).log; exit 1; }
+# One corner and one mode per session: with several corners loaded, the fast
+# view takes the slow clock-to-output and hides hold misses at the top
+views_stage = mkdir -p $(PART_VIEWS) $(LOGS) && CORNER=$(1) MODE=$(2) \
+              PART_SDC=$(PHLOX_ROOT)/flow/sdc/phlox_part.$(2).sdc $(OPENROAD) $(FLOW_DIR)/views.tcl \
+              > $(LOGS)/views_$(2)_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(2)_$(1).log; exit 1; }
 
 $(PART_VIEWS)/views.sum: $(VIEW_SOURCES) FORCE
 	$(update_stamp)
 
-$(PART_VIEWS)/phlox_part_fast.lib: $(PART_VIEWS)/views.sum
-	$(call views_stage,slow)
-	$(call views_stage,typ)
-	$(call views_stage,fast)
+# The slow func session also writes the LEF
+$(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_VIEWS)/views.sum
+	$(call views_stage,slow,func)
+	$(call views_stage,typ,func)
+	$(call views_stage,fast,func)
+	$(call views_stage,slow,shift)
+	$(call views_stage,typ,shift)
+	$(call views_stage,fast,shift)
 
-$(PART_VIEWS)/phlox_part.lef $(PART_VIEWS)/phlox_part_slow.lib $(PART_VIEWS)/phlox_part_typ.lib: \
-  $(PART_VIEWS)/phlox_part_fast.lib
+$(PART_VIEWS)/phlox_part.lef $(filter-out %_shift_fast.lib,$(PART_MODELS)): $(PART_VIEWS)/phlox_part_shift_fast.lib
 
 # -----------------------------------------------------------------------------
 # CI gate

@@ -1,9 +1,10 @@
 # =============================================================================
 # views.tcl
-# Partition abstract and timing view of one corner
+# Partition abstract and timing view of one corner and mode
 # =============================================================================
 
 set corner       $::env(CORNER)
+set mode         $::env(MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set part_views   $::env(PART_VIEWS)
@@ -18,8 +19,11 @@ read_db $::env(PART_BUILD)/$stage.odb
 
 # The model would count the port driver into every arc, which hides hold
 # misses at the top, so the partition SDC is read without set_driving_cell
+if {![string match *.$mode.sdc $::env(PART_SDC)]} {
+  error "PART_SDC $::env(PART_SDC) is not a $mode SDC"
+}
 set source [open $::env(PART_SDC)]
-set filtered $part_views/phlox_part.views.sdc
+set filtered $part_views/phlox_part.$mode.views.sdc
 set sink [open $filtered w]
 while {[gets $source line] >= 0} {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -46,8 +50,8 @@ if {$stage eq "6_final"} {
 # write_timing_model counts source latency into every arc
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name phlox_part_$corner -cell_name phlox_part \
-  $part_views/phlox_part_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name phlox_part_${mode}_$corner -cell_name phlox_part \
+  $part_views/phlox_part_${mode}_$corner.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $part_views/phlox_part.lef
 }

@@ -18,8 +18,8 @@ FLOW_DIR  = $(PHLOX_ROOT)/flow/phlox_top
 ORFS_WORK = $(TOP_BUILD)/orfs
 ORFS_OUT  = $(ORFS_WORK)/results/ihp-sg13g2/phlox_top/base
 LOGS      = $(TOP_BUILD)/logs
-PART_VIEW_FILES = $(PART_VIEWS)/phlox_part.lef $(PART_VIEWS)/phlox_part_slow.lib \
-                  $(PART_VIEWS)/phlox_part_fast.lib
+PART_VIEW_FILES = $(PART_VIEWS)/phlox_part.lef $(PART_VIEWS)/phlox_part_func_slow.lib \
+                  $(PART_VIEWS)/phlox_part_func_fast.lib
 STAGE_TCL = $(FLOW_DIR)/load.tcl $(PHLOX_ROOT)/flow/corner_rc.tcl $(FLOW_DIR)/config.mk $(SDC_FILE) $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc \
             $(PART_VIEW_FILES)
 
@@ -52,7 +52,7 @@ gds:       $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final_flat.gds
 # -----------------------------------------------------------------------------
 
 $(TOP_BUILD)/1_synth.sum: $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(PART_VIEWS)/phlox_part.lef \
-                          $(PART_VIEWS)/phlox_part_slow.lib FORCE
+                          $(PART_VIEWS)/phlox_part_func_slow.lib FORCE
 	$(update_stamp)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sum
@@ -192,19 +192,30 @@ $(TOP_BUILD)/6_final_flat.gds: $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.gd
 
 export TOP_VIEWS = $(TOP_BUILD)/views
 
-top_views_stage = mkdir -p $(TOP_VIEWS) $(LOGS) && CORNER=$(1) $(OPENROAD) $(FLOW_DIR)/views.tcl \
-                  > $(LOGS)/views_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(1).log; exit 1; }
+# Each session reads the partition model of its own corner and mode
+top_views_stage = mkdir -p $(TOP_VIEWS) $(LOGS) && CORNER=$(1) MODE=$(2) \
+                  TOP_SDC=$(PHLOX_ROOT)/flow/sdc/phlox_top.$(2).sdc $(OPENROAD) $(FLOW_DIR)/views.tcl \
+                  > $(LOGS)/views_$(2)_$(1).log 2>&1 || { tail -n 20 $(LOGS)/views_$(2)_$(1).log; exit 1; }
+
+PART_MODELS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_VIEWS)/phlox_part_$(mode)_$(corner).lib))
+TOP_MODELS  = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(TOP_VIEWS)/phlox_top_$(mode)_$(corner).lib))
 
 $(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef $(FLOW_DIR)/views.tcl \
-                        $(SDC_FILE) $(PART_VIEWS)/phlox_part_fast.lib FORCE
+                        $(SDC_FILE) $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc $(PART_MODELS) FORCE
 	$(update_stamp)
 
-$(TOP_VIEWS)/phlox_top_fast.lib: $(TOP_VIEWS)/views.sum
-	$(call top_views_stage,slow)
-	$(call top_views_stage,typ)
-	$(call top_views_stage,fast)
+# The slow func session also writes the LEF
+$(TOP_VIEWS)/phlox_top_shift_fast.lib: $(TOP_VIEWS)/views.sum
+	$(call top_views_stage,slow,func)
+	$(call top_views_stage,typ,func)
+	$(call top_views_stage,fast,func)
+	$(call top_views_stage,slow,shift)
+	$(call top_views_stage,typ,shift)
+	$(call top_views_stage,fast,shift)
 
-top_views: $(TOP_VIEWS)/phlox_top_fast.lib
+$(TOP_VIEWS)/phlox_top.lef $(filter-out %_shift_fast.lib,$(TOP_MODELS)): $(TOP_VIEWS)/phlox_top_shift_fast.lib
+
+top_views: $(TOP_VIEWS)/phlox_top.lef $(TOP_MODELS)
 
 # -----------------------------------------------------------------------------
 # Partition views

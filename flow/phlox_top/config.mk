@@ -45,11 +45,11 @@ PART_VIEWS          ?= $(PHLOX_ROOT)/build/phlox_part/views
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
                               $(PART_VIEWS)/phlox_part.lef
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
-                              $(PART_VIEWS)/phlox_part_typ.lib
+                              $(PART_VIEWS)/phlox_part_func_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-                              $(PART_VIEWS)/phlox_part_slow.lib
+                              $(PART_VIEWS)/phlox_part_func_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
-                              $(PART_VIEWS)/phlox_part_fast.lib
+                              $(PART_VIEWS)/phlox_part_func_fast.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 # -----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ proc read_slow_libraries {} {
   foreach macro $sram_macros {
     read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
   }
-  read_liberty $part_views/phlox_part_slow.lib
+  read_liberty $part_views/phlox_part_func_slow.lib
 }
 
 proc read_views {} {
@@ -63,8 +63,8 @@ proc load_stage_corners {database {tree_built 1}} {
     read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
   }
-  read_liberty -corner slow $part_views/phlox_part_slow.lib
-  read_liberty -corner fast $part_views/phlox_part_fast.lib
+  read_liberty -corner slow $part_views/phlox_part_func_slow.lib
+  read_liberty -corner fast $part_views/phlox_part_func_fast.lib
   read_db $build_dir/$database
   set ::clock_tree_built $tree_built
   read_sdc $top_sdc

@@ -1,9 +1,10 @@
 # =============================================================================
 # views.tcl
-# Top abstract and timing view of one corner
+# Top abstract and timing view of one corner and mode
 # =============================================================================
 
 set corner       $::env(CORNER)
+set mode         $::env(MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set part_views   $::env(PART_VIEWS)
@@ -17,13 +18,16 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $sram_dir/lib/${macro}_$sram_corner($corner).lib
 }
-read_liberty $part_views/phlox_part_$corner.lib
+read_liberty $part_views/phlox_part_${mode}_$corner.lib
 read_db $build_dir/6_final.odb
 
 # The model would count the port driver into every arc, so the SDC is read
 # without set_driving_cell
+if {![string match *.$mode.sdc $::env(TOP_SDC)]} {
+  error "TOP_SDC $::env(TOP_SDC) is not a $mode SDC"
+}
 set source [open $::env(TOP_SDC)]
-set filtered $top_views/phlox_top.views.sdc
+set filtered $top_views/phlox_top.$mode.views.sdc
 set sink [open $filtered w]
 while {[gets $source line] >= 0} {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -39,7 +43,8 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/extract/6_final/parasitics/$stdcell_corner($corner).spef
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name phlox_top_$corner -cell_name phlox_top $top_views/phlox_top_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name phlox_top_${mode}_$corner -cell_name phlox_top \
+  $top_views/phlox_top_${mode}_$corner.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $top_views/phlox_top.lef
 }
