@@ -9,13 +9,14 @@
 # The session holds all three sign-off corners with sign-off's SPEF, so the
 # procedure names the register nearest the mean at every corner at once.
 set level        $::env(HANDOFF_LEVEL)
-set build_dir    $::env(HANDOFF_BUILD)
 set mode         $::env(HANDOFF_MODE)
+set build_dir    $::env(HANDOFF_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Partition timing model read by the top, with %s for the corner
-set part_model   $build_dir/../phlox_part/views/phlox_part_%s.lib
+# Partition timing model read by the top, with %s for the corner. Sign-off
+# reads the func model in both modes
+set part_model   $build_dir/../phlox_part/views/phlox_part_func_%s.lib
 
 # -----------------------------------------------------------------------------
 # Corners

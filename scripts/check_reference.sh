@@ -37,7 +37,7 @@ build=$(cd "$build" && pwd) || fail "no build folder $build"
 handoff=$(cd "$handoff" && pwd) || fail "no hand-off folder $handoff"
 
 # Partition timing model read by the top, with %s for the corner
-part_model=$build/phlox_part/views/phlox_part_%s.lib
+part_model=$build/phlox_part/views/phlox_part_func_%s.lib
 
 # Largest residual allowed, in ps
 limit=5
