@@ -188,7 +188,13 @@ $(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_VIEWS)/views.sum
 	$(call views_stage,typ,shift)
 	$(call views_stage,fast,shift)
 
-$(PART_VIEWS)/phlox_part.lef $(filter-out %_shift_fast.lib,$(PART_MODELS)): $(PART_VIEWS)/phlox_part_shift_fast.lib
+$(PART_VIEWS)/phlox_part.abstract.lef $(filter-out %_shift_fast.lib,$(PART_MODELS)): $(PART_VIEWS)/phlox_part_shift_fast.lib
+
+# Antenna figures of each pin from the wires and cells behind it
+$(PART_VIEWS)/phlox_part.lef: $(PART_VIEWS)/phlox_part.abstract.lef $(PART_BUILD)/$(PART_VIEW_STAGE).odb \
+                              $(PHLOX_ROOT)/flow/lef_antenna.py
+	openroad -python -exit -no_init $(PHLOX_ROOT)/flow/lef_antenna.py --db $(PART_BUILD)/$(PART_VIEW_STAGE).odb \
+	  --lef $< --out $@ > $(LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(LOGS)/views_antenna.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # CI gate

@@ -53,5 +53,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name phlox_part_${mode}_$corner -cell_name phlox_part \
   $part_views/phlox_part_${mode}_$corner.lib
 if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $part_views/phlox_part.lef
+  write_abstract_lef -bloat_occupied_layers $part_views/phlox_part.abstract.lef
 }

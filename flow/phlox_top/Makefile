@@ -213,7 +213,16 @@ $(TOP_VIEWS)/phlox_top_shift_fast.lib: $(TOP_VIEWS)/views.sum
 	$(call top_views_stage,typ,shift)
 	$(call top_views_stage,fast,shift)
 
-$(TOP_VIEWS)/phlox_top.lef $(filter-out %_shift_fast.lib,$(TOP_MODELS)): $(TOP_VIEWS)/phlox_top_shift_fast.lib
+$(TOP_VIEWS)/phlox_top.abstract.lef $(filter-out %_shift_fast.lib,$(TOP_MODELS)): $(TOP_VIEWS)/phlox_top_shift_fast.lib
+
+# Antenna figures of each pin, with the partition's own behind its pins, and
+# the keep-out left open
+$(TOP_VIEWS)/phlox_top.lef: $(TOP_VIEWS)/phlox_top.abstract.lef $(TOP_BUILD)/6_final.odb $(PART_VIEWS)/phlox_part.lef \
+                            $(PHLOX_ROOT)/flow/lef_antenna.py $(PHLOX_ROOT)/flow/lef_keepout.py
+	openroad -python -exit -no_init $(PHLOX_ROOT)/flow/lef_antenna.py --db $(TOP_BUILD)/6_final.odb \
+	  --lef $< --macro-lef $(PART_VIEWS)/phlox_part.lef --out $(TOP_VIEWS)/phlox_top.antenna.lef \
+	  > $(LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(LOGS)/views_antenna.log; exit 1; }
+	python3 $(PHLOX_ROOT)/flow/lef_keepout.py $(TOP_VIEWS)/phlox_top.antenna.lef $@ --keepout-size $(KEEPOUT_SIZE)
 
 top_views: $(TOP_VIEWS)/phlox_top.lef $(TOP_MODELS)
 

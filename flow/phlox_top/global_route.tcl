@@ -25,53 +25,6 @@ set congestion $build_dir/reports/5_1_congestion.rpt
 file mkdir [file dirname $congestion]
 
 # -----------------------------------------------------------------------------
-# Diodes at the partition boundary
-# -----------------------------------------------------------------------------
-
-# The partition abstract carries no antenna figures, so a top wire into a
-# partition input, or from a partition output to a top gate, can break the
-# rule unseen. Each such pin gets a diode beside it.
-set block     [ord::get_db_block]
-set diode     [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_pin [$diode findMTerm A]
-set count     0
-
-proc add_diode {net x y} {
-  global block diode diode_pin count
-  set inst [odb::dbInst_create $block $diode "boundary_diode_$count"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr count
-}
-
-foreach part [$block getInsts] {
-  if {[[$part getMaster] getName] ne "phlox_part"} {
-    continue
-  }
-  foreach iterm [$part getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] getType] ne "BLOCK"} {
-          set bbox [[$sink getInst] getBBox]
-          add_diode $net [$bbox xMin] [$bbox yMin]
-        }
-      }
-    }
-  }
-}
-puts "Boundary diodes: $count"
-detailed_placement
-global_connect
-
-# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
@@ -117,6 +70,8 @@ global_route -end_incremental -congestion_report_file $congestion
 # Antennas
 # -----------------------------------------------------------------------------
 
+# The partition abstract carries the antenna figures of its pins, so the
+# checker counts the gates behind each partition input as its own
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas

@@ -46,5 +46,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name phlox_top_${mode}_$corner -cell_name phlox_top \
   $top_views/phlox_top_${mode}_$corner.lib
 if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $top_views/phlox_top.lef
+  write_abstract_lef -bloat_occupied_layers $top_views/phlox_top.abstract.lef
 }
