@@ -272,11 +272,20 @@ logic is added to reach the target.
 7. Floorplan check
 ==================
 
-``scripts/check_floorplan.py`` reads both placed databases and both flow
-settings files under ``openroad -python`` and prints one line for each item.
-A utilization miss is printed as MISS and fails only with ``--util-fails``.
-Every other item fails the check, and so does a missing file or an error
-inside the script.
+``scripts/check_floorplan.py`` reads the databases and flow settings files
+of both levels and the top's LEF abstract under ``openroad -python``, and
+prints one line for each item. CI runs it on the placed databases with an
+abstract written from the placed top (``make check-floorplan``), and
+``make signoff`` on the routed databases with the handed-off
+``phlox_top.lef``. A utilization miss is printed as MISS and fails only with
+``--util-fails``. Every other item fails the check, and so does a missing file
+or an error inside the script.
+
+In the abstract, no pin, obstruction or outline shape may lie in the
+keep-out. The die less the keep-out must be obstructed on every layer that the
+abstract obstructs or that carries a supply pin, and the ``OVERLAP`` outline
+must cover it. Every signal pin must lie on its specified edge, as in the
+database.
 
 The check was seen to fail on each of the bad inputs below, made from the
 placed databases of the runs above by editing one object each.
@@ -305,6 +314,10 @@ Partition pin moved to the west edge       pins
 Partition supply pin on Metal5             pins
 Partition routing layer TopMetal1          layers
 ``--util-fails`` on the clean databases    utilization
+Release 1.0 ``phlox_top.lef`` (R11)        abstract (7 obstructions in the
+                                           keep-out, no ``OVERLAP`` outline)
+``bin0_end`` 5 um inside the west edge in  abstract pins
+the abstract
 ========================================== ===================================
 
 The check does not trace scan chains, and it judges placement only. The

@@ -194,7 +194,8 @@ $(PART_VIEWS)/phlox_part.abstract.lef $(filter-out %_shift_fast.lib,$(PART_MODEL
 $(PART_VIEWS)/phlox_part.lef: $(PART_VIEWS)/phlox_part.abstract.lef $(PART_BUILD)/$(PART_VIEW_STAGE).odb \
                               $(PHLOX_ROOT)/flow/lef_antenna.py
 	openroad -python -exit -no_init $(PHLOX_ROOT)/flow/lef_antenna.py --db $(PART_BUILD)/$(PART_VIEW_STAGE).odb \
-	  --lef $< --out $@ > $(LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(LOGS)/views_antenna.log; exit 1; }
+	  --lef $< $(foreach lef,$(ADDITIONAL_LEFS),--macro-lef $(lef)) --out $@ \
+	  > $(LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(LOGS)/views_antenna.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # CI gate

@@ -220,7 +220,8 @@ $(TOP_VIEWS)/phlox_top.abstract.lef $(filter-out %_shift_fast.lib,$(TOP_MODELS))
 $(TOP_VIEWS)/phlox_top.lef: $(TOP_VIEWS)/phlox_top.abstract.lef $(TOP_BUILD)/6_final.odb $(PART_VIEWS)/phlox_part.lef \
                             $(PHLOX_ROOT)/flow/lef_antenna.py $(PHLOX_ROOT)/flow/lef_keepout.py
 	openroad -python -exit -no_init $(PHLOX_ROOT)/flow/lef_antenna.py --db $(TOP_BUILD)/6_final.odb \
-	  --lef $< --macro-lef $(PART_VIEWS)/phlox_part.lef --out $(TOP_VIEWS)/phlox_top.antenna.lef \
+	  --lef $< $(foreach lef,$(SRAM_LEFS) $(PART_VIEWS)/phlox_part.lef,--macro-lef $(lef)) \
+	  --out $(TOP_VIEWS)/phlox_top.antenna.lef \
 	  > $(LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(LOGS)/views_antenna.log; exit 1; }
 	python3 $(PHLOX_ROOT)/flow/lef_keepout.py $(TOP_VIEWS)/phlox_top.antenna.lef $@ --keepout-size $(KEEPOUT_SIZE)
 
