@@ -76,9 +76,10 @@ database.
 ======================= ============================== ==========================================
 Region                  Extent (um)                    Rule
 ======================= ============================== ==========================================
-Keep-out                (2,063.04, 0) to               No row, cell, pin or supply shape. An
-                        (2,363.04, 300.00)             obstruction on every routing and cut
-                                                       layer from Cont to TopMetal2
+Keep-out                (2,063.04, 0) to               No row, cell, pin or supply shape. In
+                        (2,363.04, 300.00)             the database an obstruction on every
+                                                       routing and cut layer from Cont to
+                                                       TopMetal2, in the LEF none
 Channel                 x 1,151.52 to 1,211.52         60.00 um between the partition columns.
                         (60.00 um), full height        Signal wires and their buffers. Held to
                                                        20% placement density beyond the spines
@@ -94,10 +95,35 @@ Strip under ``u_part3`` (1,211.52, 22.68) to           Hard placement blockage w
                         (2,063.04, 300.00)             so it holds no cells
 ======================= ============================== ==========================================
 
-The keep-out is empty in the layout and the database.
-``scripts/check_floorplan.py`` found no instance, row, pin, supply shape or
-signal net in it on the routed top of R11. The top's LEF abstract obstructs
-it all the same (section 8.3).
+The keep-out is empty in the layout and the database, and the top's LEF
+leaves it open on every layer (section 8.3). ``scripts/check_floorplan.py``
+found no instance, row, pin, supply shape or signal net in it on the routed
+top of R13, and no pin or obstruction in it in the handed-off LEF.
+
+The chip may place its own cells and macros in the keep-out, such as the
+process monitor and the ESD clamp, on rows and a supply of its own, and
+route to them on any layer from Metal1 to TopMetal2. The top's LEF
+obstructs the rest of the die up to the keep-out's west edge (x 2,063.04)
+and north edge (y 300.00), so the chip's shapes in the keep-out keep each
+layer's minimum spacing from those two edges. The top's shapes nearest to
+the keep-out are listed below, as ``scripts/keepout_clearance.py`` found
+them in the flat GDS of R13. Every layer not listed has no shape within
+11 um of the keep-out.
+
+========== =================== =============================================
+Layer      Distance (um)       Shape
+========== =================== =============================================
+Metal1     0.22, west edge     Cell rails of the rows under ``u_part3``,
+                               ending at x 2,062.82
+TopMetal2  2.00, west edge     The four southernmost straps of each supply
+                               net, ending at x 2,061.04
+Others     11.12 or more,      ``u_part3`` with its halo, Metal1 pins and
+           north edge          Metal2 to TopMetal1
+========== =================== =============================================
+
+The chip can supply its cells in the keep-out from the ends of those
+TopMetal2 straps, which are ``VDD`` and ``VSS`` pins of the top (section
+2.1).
 
 1.4 Top pins
 ------------
@@ -561,7 +587,7 @@ mean arrival of the port's clock at the top's port registers. That arrival
 is 2.365 ns after the ``clk`` pin and 1.178 ns after the ``ring_clk`` pin
 at the slow corner in R11 (section 3.2), so a chip budget counted from the
 pins must add it. The resolved SDC files of the hand-off name a register
-that stands for that mean (section 8.4). Every minimum delay is 0 ns. The
+that stands for that mean (section 8.5). Every minimum delay is 0 ns. The
 budgets of ``flow/sdc/phlox_top.func.sdc`` and
 ``flow/sdc/phlox_top.shift.sdc`` are listed below.
 
@@ -681,35 +707,99 @@ the two sides, from the outside shares measured in the flat timing of R07,
 and keeps the ring budgets of version 1. A level that places the partition
 is checked against version 2.
 
-8.3 Notes on the views
-----------------------
+8.3 Abstracts
+-------------
 
-- The LEF abstracts carry no antenna figures (no ``ANTENNAGATEAREA`` or
-  ``ANTENNADIFFAREA``).
-- The top's LEF obstructs the whole die on every routing layer from Metal1
-  to TopMetal2, the keep-out included. A chip router that reads it will
-  neither use the keep-out nor route over the block. The partition's LEF
-  obstructs its core on Metal1 to TopMetal1.
-- The Liberty models are written one corner per session from the ``func``
-  SDC, with propagated clocks and sign-off's SPEF file of that corner,
-  without the input driving cell and with the source latency at 0. No
-  shift-mode model is handed off, so shift is timed on the netlists and
-  parasitics.
-- The partition's model carries the setup and hold checks of its own paths
-  at its pins, but not its port budgets. The top's hold repair sees the
-  partition through this model, and in R10 it left the ``bin_*`` inputs of
-  ``u_part2`` 25 ps inside their hold budget. The top's ECO rounds therefore
-  place a delay cell beside every partition input with less than 0.30 ns of
-  hold slack and more than 1.5 ns of setup slack (``flow/phlox_top/eco.tcl``),
-  43 cells in R11. A level that places the partition must check the budgets
-  itself, as ``scripts/flat_timing.sh`` does for the top.
-- The SPEF files are sign-off's own extraction of the final database. Apart
-  from the date line they are the files that sign-off timed in R09 and R11.
-- DRC and LVS of the top ran on the flat GDS with the partition and the
-  SRAMs as black boxes (R11). The partition was checked in its own
-  sign-off (R09), and the SRAMs are the kit's.
+Both LEF abstracts are written by ``write_abstract_lef`` from the final
+database and then rewritten by the generators named in their first lines.
+``flow/lef_antenna.py`` adds the antenna figures of every signal pin, and
+``flow/lef_keepout.py`` gives the top its obstructions and outline.
 
-8.4 Reference register of the constraints
+The partition's LEF obstructs its whole outline on Metal1 to TopMetal1. The
+top's LEF obstructs the die less the keep-out on Metal1 to TopMetal2 and
+gives the outline as an ``OVERLAP`` polygon that leaves the keep-out out, so
+a chip tool that reads ``OVERLAP`` sees a rectilinear block. No pin or
+obstruction of the top lies in the keep-out (section 1.3), and the TopMetal2
+supply straps stay in the abstract as the ``VDD`` and ``VSS`` pins.
+``scripts/check_floorplan.py`` checks the handed-off top LEF for both.
+
+Each signal pin carries the figures below, summed over what lies behind the
+pin in the routed database.
+
+=========================== ====================================================
+Keyword                     Content
+=========================== ====================================================
+``ANTENNAGATEAREA``         Gate area of every input on the pin's net: cells
+                            from the cell LEF, SRAM pins from the kit's SRAM
+                            LEF, and at the top the partition's own figure
+                            for each partition input on the net. Written
+                            under ``ANTENNAMODEL OXIDE1`` on the pin's layer
+``ANTENNADIFFAREA``         Diffusion of the cell output that drives the net,
+                            and of every ``sg13g2_antennanp`` on it. At the top
+                            a partition output counts with the partition's
+                            own figure
+``ANTENNAPARTIALMETALAREA`` For each routing layer, the merged area of every
+                            routed shape of the net on it, the block's pin
+                            shapes included and the cell pin shapes left out
+``ANTENNAPARTIALCUTAREA``   The same for each cut layer
+=========================== ====================================================
+
+A partial area counts every shape of the net on its layer, including metal
+that joins the pin only through a higher layer. It can therefore exceed the
+area that is connected to the pin while that layer is etched, but never
+falls below it.
+
+The installed OpenROAD (26Q2) reads three things of a macro pin in
+``check_antennas`` and ``repair_antennas``: the ``ANTENNAGATEAREA`` of the
+``OXIDE1`` model (the largest entry, whatever layer it names), the
+``ANTENNADIFFAREA`` and the pin direction. This follows from the functions
+``gateArea``, ``diffArea``, ``isValidGate`` and ``calculateAreas`` of
+``src/ant/src/AntennaChecker.cc`` in the OpenROAD sources of that version,
+and was confirmed on the R11 top by editing the figures of one partition
+pin at a time (``runs/r13_antenna_views.rst``). An input with a gate area
+counts as a gate of the top net. Any diffusion on a net moves its ratio to
+the limits with diffusion, so a partition output relieves the nets that it
+drives, but only on its pin layer (Metal4) and above, where the checker
+joins the pin to the wire. The partial metal and cut areas,
+``ANTENNAMAXAREACAR`` and the ``OXIDE2`` model are read into the database
+and used by no check of that version. The partial areas are written for
+chip tools that count them.
+
+8.4 Timing models
+-----------------
+
+The Liberty models are written one corner and one mode per session, from
+the ``func`` or the ``shift`` SDC of the level, with propagated clocks and
+sign-off's SPEF file of that corner, without the input driving cell and
+with the source latency at 0. The files are named
+``<level>_<mode>_<corner>.lib``. The top's model of each mode reads the
+partition's model of the same mode. Sign-off reads the partition's ``func``
+models in both modes.
+
+``write_timing_model`` leaves the SDC's 5% early and late derates out of
+the setup and hold arcs that it writes at the inputs, while the
+clock-to-output arcs keep them. ``scripts/shift_models.sh`` times each
+level in ``shift`` mode twice, on its netlist with sign-off's SPEF and on a
+wrapper around its shift model, and compares the worst ``scan_in`` setup
+and hold slack and the ``scan_out`` arrivals at each corner. The outputs
+agree within 1 ps. Every input figure of the model reads more slack than
+the netlist, by 16 to 106 ps at the partition and 20 to 121 ps at the top
+(R09, R11), and with the derates unset in both sessions all figures agree
+within 0.8 ps. The ``func`` models are written in the same way, so their
+input checks are optimistic by the same mechanism, which was not measured.
+A chip that times the block on its models must leave that margin at the
+inputs, or time the netlists as ``scripts/flat_timing.sh`` does for the top.
+
+The partition's model carries the setup and hold checks of its own paths
+at its pins, but not its port budgets. The top's hold repair sees the
+partition through this model, and in R10 it left the ``bin_*`` inputs of
+``u_part2`` 25 ps inside their hold budget. The top's ECO rounds therefore
+place a delay cell beside every partition input with less than 0.30 ns of
+hold slack and more than 1.5 ns of setup slack (``flow/phlox_top/eco.tcl``).
+A level that places the partition must check the budgets itself, as
+``scripts/flat_timing.sh`` does for the top.
+
+8.5 Reference register of the constraints
 -----------------------------------------
 
 Port delays are counted from the mean clock arrival at the level's own

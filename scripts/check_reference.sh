@@ -100,7 +100,7 @@ for level in "${levels[@]}"; do
 
   cat "$handoff/$level".*.reference.rows 2>/dev/null \
     | awk -F'\t' -v limit="$limit" -v level="$level" -v run="$run" -v commit="$commit" \
-          -v build="$build/$level" -v handoff="$handoff/$level" -v expected="$(printf '%s\n' "${expected[@]}")" '
+          -v build="${build#$root/}/$level" -v handoff="${handoff#$root/}/$level" -v expected="$(printf '%s\n' "${expected[@]}")" '
       function line(f1, f2, f3, f4, f5, f6, f7, f8, f9, f10) {
         printf "%-11s %-6s %-9s %-6s %9s %10s %13s %14s  %-7s %s\n", f1, f2, f3, f4, f5, f6, f7, f8, f9, f10
       }
