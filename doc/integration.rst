@@ -412,22 +412,22 @@ Shift mode gives the same figures.
 Instance  Clock        Corner Pin    Partition Outside   Skew   Worst pair Run
                                      mean      mean
 ========= ============ ====== ====== ========= ========= ====== ========== ====
-u_part0   ``clk``      slow   +0.877 +2.228    +2.390    -0.162 +0.382     R11
-u_part0   ``ring_clk`` slow   +0.797 +1.258    +1.225    +0.033 +0.091     R11
-u_part1   ``clk``      slow   +0.949 +2.341    +2.382    -0.041 +0.269     R11
-u_part1   ``ring_clk`` slow   +0.794 +1.234    +1.276    -0.043 +0.061     R11
-u_part2   ``clk``      slow   +1.077 +2.485    +2.388    +0.097 +0.291     R11
-u_part2   ``ring_clk`` slow   +0.812 +1.279    +1.227    +0.052 +0.074     R11
-u_part3   ``clk``      slow   +0.944 +2.334    +2.387    -0.053 +0.276     R11
-u_part3   ``ring_clk`` slow   +0.787 +1.224    +1.279    -0.055 +0.070     R11
-u_part0   ``clk``      fast   +0.379 +0.989    +1.032    -0.043 +0.168     R11
-u_part0   ``ring_clk`` fast   +0.350 +0.556    +0.541    +0.015 +0.072     R11
-u_part1   ``clk``      fast   +0.421 +1.050    +1.023    +0.027 +0.109     R11
-u_part1   ``ring_clk`` fast   +0.351 +0.550    +0.570    -0.019 +0.038     R11
-u_part2   ``clk``      fast   +0.486 +1.124    +1.030    +0.094 +0.180     R11
-u_part2   ``ring_clk`` fast   +0.362 +0.572    +0.545    +0.027 +0.044     R11
-u_part3   ``clk``      fast   +0.417 +1.044    +1.028    +0.017 +0.101     R11
-u_part3   ``ring_clk`` fast   +0.346 +0.542    +0.570    -0.028 +0.039     R11
+u_part0   ``clk``      slow   +0.882 +2.232    +2.413    -0.182 +0.404     R13
+u_part0   ``ring_clk`` slow   +0.866 +1.329    +1.272    +0.057 +0.141     R13
+u_part1   ``clk``      slow   +0.979 +2.372    +2.400    -0.027 +0.263     R13
+u_part1   ``ring_clk`` slow   +0.842 +1.287    +1.347    -0.059 +0.077     R13
+u_part2   ``clk``      slow   +1.090 +2.502    +2.413    +0.089 +0.329     R13
+u_part2   ``ring_clk`` slow   +0.880 +1.349    +1.280    +0.069 +0.090     R13
+u_part3   ``clk``      slow   +0.974 +2.365    +2.405    -0.040 +0.271     R13
+u_part3   ``ring_clk`` slow   +0.836 +1.277    +1.349    -0.072 +0.087     R13
+u_part0   ``clk``      fast   +0.382 +0.992    +1.047    -0.055 +0.160     R13
+u_part0   ``ring_clk`` fast   +0.397 +0.602    +0.575    +0.028 +0.114     R13
+u_part1   ``clk``      fast   +0.440 +1.070    +1.035    +0.035 +0.146     R13
+u_part1   ``ring_clk`` fast   +0.389 +0.591    +0.615    -0.025 +0.043     R13
+u_part2   ``clk``      fast   +0.493 +1.133    +1.046    +0.087 +0.205     R13
+u_part2   ``ring_clk`` fast   +0.407 +0.617    +0.585    +0.032 +0.049     R13
+u_part3   ``clk``      fast   +0.436 +1.064    +1.040    +0.025 +0.138     R13
+u_part3   ``ring_clk`` fast   +0.384 +0.582    +0.615    -0.033 +0.045     R13
 ========= ============ ====== ====== ========= ========= ====== ========== ====
 
 4. Resets
