@@ -18,14 +18,16 @@ clocks, two resets and the supply straps.
 Measured figures of the partition come from run R09, which rebuilt it on
 port budgets version 2 with the flow of commit 2aa6f1c
 (``runs/r09_partition_v2.rst``). Measured figures of the top come from run
-R11, the top of R10 (``runs/r10_top_closure.rst``) with a hold step for the
-partition inputs in its ECO rounds, built at commit 4454371 on the R09
-partition (``runs/r11_top_hold_budget.rst``). Flat and boundary figures come
-from ``scripts/flat_timing.sh`` on the sign-off outputs of R09 and R11
+R13, which rebuilt the top at commit a9fb9db on the R09 partition with the
+antenna figures of the partition's abstract in place of a diode at every
+partition pin (``runs/r13_antenna_views.rst``). R13 kept the floorplan, the
+pins, the partition and SRAM placements and the supply grid of R11
+(``runs/r11_top_hold_budget.rst``). Flat and boundary figures come from
+``scripts/flat_timing.sh`` on the sign-off outputs of R09 and R13
 (``runs/flat_timing.rst``) and carry the top's run. Every table of measured
 figures carries the run of each row, so a later run replaces its rows.
 Constraint values are taken from the files named with them. Both levels are
-signed off, the partition in R09 and the top in R11, each with SIGNOFF PASS.
+signed off, the partition in R09 and the top in R13, each with SIGNOFF PASS.
 The open items are listed in section 9.
 
 Coordinates are in micrometres from the lower-left corner of the level's
@@ -44,7 +46,7 @@ routed databases. The area limits are the goals of
 =========== ==================== ================ ==================== ============== ============== ====
 Level       Die (um)             Core lower left  Core upper right     Die area (um2) Limit (um2)    Run
 =========== ==================== ================ ==================== ============== ============== ====
-phlox_top   2,363.04 x 2,363.04  (20.16, 22.68)   (2,342.88, 2,339.82) 5,583,958      5,584,000      R11
+phlox_top   2,363.04 x 2,363.04  (20.16, 22.68)   (2,342.88, 2,339.82) 5,583,958      5,584,000      R13
 phlox_part  1,131.36 x 884.52    (10.08, 11.34)   (1,121.28, 873.18)   1,000,711      1,001,000      R09
 =========== ==================== ================ ==================== ============== ============== ====
 
@@ -58,11 +60,11 @@ record ports of all four meet at its middle.
 =========== ====== ===================== ===================== =========================== ====
 Instance    Orient Lower-left corner     Upper-right corner    Position                    Run
 =========== ====== ===================== ===================== =========================== ====
-``u_part0`` MX     (20.16, 1,455.30)     (1,151.52, 2,339.82)  North-west, on the core top R11
-``u_part1`` R180   (1,211.52, 1,455.30)  (2,342.88, 2,339.82)  North-east, on the core top R11
-``u_part2`` R0     (20.16, 22.68)        (1,151.52, 907.20)    South-west, on the core     R11
+``u_part0`` MX     (20.16, 1,455.30)     (1,151.52, 2,339.82)  North-west, on the core top R13
+``u_part1`` R180   (1,211.52, 1,455.30)  (2,342.88, 2,339.82)  North-east, on the core top R13
+``u_part2`` R0     (20.16, 22.68)        (1,151.52, 907.20)    South-west, on the core     R13
                                                                bottom
-``u_part3`` MY     (1,211.52, 300.00)    (2,342.88, 1,184.52)  South-east, on the keep-out R11
+``u_part3`` MY     (1,211.52, 300.00)    (2,342.88, 1,184.52)  South-east, on the keep-out R13
 =========== ====== ===================== ===================== =========================== ====
 
 1.3 Keep-out, channel and spines
@@ -70,7 +72,7 @@ Instance    Orient Lower-left corner     Upper-right corner    Position         
 
 The regions of the top and their rules are given below. Their sizes are
 set in ``flow/phlox_top/config.mk`` and drawn by
-``flow/phlox_top/floorplan.tcl``, and the extents are those of the R11
+``flow/phlox_top/floorplan.tcl``, and the extents are those of the R13
 database.
 
 ======================= ============================== ==========================================
@@ -141,40 +143,40 @@ listed below from north to south.
 ======================= ==== ====== ========================= ====
 Ports                   Dir  Layer  y (um)                    Run
 ======================= ==== ====== ========================= ====
-``bin0_end``            in   Metal3 1,359.12                  R11
-``bin0_valid``          in   Metal3 1,358.28                  R11
-``bin0_user[5:0]``      in   Metal3 1,353.24 to 1,357.44      R11
-``bin0_start``          in   Metal3 1,352.40                  R11
-``bin0_ready``          out  Metal3 1,351.56                  R11
-``bin0_q[7:0]``         in   Metal3 1,344.84 to 1,350.72      R11
-``bin0_index[4:0]``     in   Metal3 1,340.64 to 1,344.00      R11
-``bin0_i[7:0]``         in   Metal3 1,333.92 to 1,339.80      R11
-``bin1_end``            in   Metal3 1,237.32                  R11
-``bin1_valid``          in   Metal3 1,236.48                  R11
-``bin1_user[5:0]``      in   Metal3 1,231.44 to 1,235.64      R11
-``bin1_start``          in   Metal3 1,230.60                  R11
-``bin1_ready``          out  Metal3 1,229.76                  R11
-``bin1_q[7:0]``         in   Metal3 1,223.04 to 1,228.92      R11
-``bin1_index[4:0]``     in   Metal3 1,218.84 to 1,222.20      R11
-``bin1_i[7:0]``         in   Metal3 1,212.12 to 1,218.00      R11
-``clk``                 in   Metal3 1,211.28                  R11
-``rst_n``               in   Metal3 1,210.44                  R11
-``bin2_i[7:0]``         in   Metal3 1,129.80 to 1,150.80      R11
-``bin2_valid``          in   Metal3 1,149.96                  R11
-``bin2_q[7:0]``         in   Metal3 1,126.44 to 1,149.12      R11
-``bin2_user[5:0]``      in   Metal3 1,128.12 to 1,148.28      R11
-``bin2_index[4:0]``     in   Metal3 1,127.28 to 1,146.60      R11
-``bin2_ready``          out  Metal3 1,132.32                  R11
-``bin2_start``          in   Metal3 1,131.48                  R11
-``bin2_end``            in   Metal3 1,125.60                  R11
-``bin3_i[7:0]``         in   Metal3 1,008.00 to 1,029.00      R11
-``bin3_valid``          in   Metal3 1,028.16                  R11
-``bin3_q[7:0]``         in   Metal3 1,004.64 to 1,027.32      R11
-``bin3_user[5:0]``      in   Metal3 1,006.32 to 1,026.48      R11
-``bin3_index[4:0]``     in   Metal3 1,005.48 to 1,024.80      R11
-``bin3_ready``          out  Metal3 1,010.52                  R11
-``bin3_start``          in   Metal3 1,009.68                  R11
-``bin3_end``            in   Metal3 1,003.80                  R11
+``bin0_end``            in   Metal3 1,359.12                  R13
+``bin0_valid``          in   Metal3 1,358.28                  R13
+``bin0_user[5:0]``      in   Metal3 1,353.24 to 1,357.44      R13
+``bin0_start``          in   Metal3 1,352.40                  R13
+``bin0_ready``          out  Metal3 1,351.56                  R13
+``bin0_q[7:0]``         in   Metal3 1,344.84 to 1,350.72      R13
+``bin0_index[4:0]``     in   Metal3 1,340.64 to 1,344.00      R13
+``bin0_i[7:0]``         in   Metal3 1,333.92 to 1,339.80      R13
+``bin1_end``            in   Metal3 1,237.32                  R13
+``bin1_valid``          in   Metal3 1,236.48                  R13
+``bin1_user[5:0]``      in   Metal3 1,231.44 to 1,235.64      R13
+``bin1_start``          in   Metal3 1,230.60                  R13
+``bin1_ready``          out  Metal3 1,229.76                  R13
+``bin1_q[7:0]``         in   Metal3 1,223.04 to 1,228.92      R13
+``bin1_index[4:0]``     in   Metal3 1,218.84 to 1,222.20      R13
+``bin1_i[7:0]``         in   Metal3 1,212.12 to 1,218.00      R13
+``clk``                 in   Metal3 1,211.28                  R13
+``rst_n``               in   Metal3 1,210.44                  R13
+``bin2_i[7:0]``         in   Metal3 1,129.80 to 1,150.80      R13
+``bin2_valid``          in   Metal3 1,149.96                  R13
+``bin2_q[7:0]``         in   Metal3 1,126.44 to 1,149.12      R13
+``bin2_user[5:0]``      in   Metal3 1,128.12 to 1,148.28      R13
+``bin2_index[4:0]``     in   Metal3 1,127.28 to 1,146.60      R13
+``bin2_ready``          out  Metal3 1,132.32                  R13
+``bin2_start``          in   Metal3 1,131.48                  R13
+``bin2_end``            in   Metal3 1,125.60                  R13
+``bin3_i[7:0]``         in   Metal3 1,008.00 to 1,029.00      R13
+``bin3_valid``          in   Metal3 1,028.16                  R13
+``bin3_q[7:0]``         in   Metal3 1,004.64 to 1,027.32      R13
+``bin3_user[5:0]``      in   Metal3 1,006.32 to 1,026.48      R13
+``bin3_index[4:0]``     in   Metal3 1,005.48 to 1,024.80      R13
+``bin3_ready``          out  Metal3 1,010.52                  R13
+``bin3_start``          in   Metal3 1,009.68                  R13
+``bin3_end``            in   Metal3 1,003.80                  R13
 ======================= ==== ====== ========================= ====
 
 The north edge holds the ring, scan and test pins over the channel, listed
@@ -184,17 +186,17 @@ and the others on Metal4.
 =============================== ==== ====== ========================= ====
 Ports                           Dir  Layer  x (um)                    Run
 =============================== ==== ====== ========================= ====
-``scan_in[29:0]``               in   Metal2 1,153.92 to 1,208.64      R11
-``scan_out[29:16]``, ``[9:1]``  out  Metal4 1,153.92 to 1,208.64      R11
-``scan_out[15:10]``, ``[0]``    out  Metal2 1,158.72 to 1,204.80      R11
-``ring_clk``                    in   Metal2 1,169.28                  R11
-``scan_en``                     in   Metal2 1,171.20                  R11
-``ring_rst_n``                  in   Metal2 1,176.00                  R11
-``ring_in_data[7:0]``           in   Metal2 1,176.96 to 1,184.64      R11
-``ring_in_frame``               in   Metal2 1,181.76                  R11
-``ring_out_data[7:0]``          out  Metal2 1,185.60 to 1,192.32      R11
-``ring_out_frame``              out  Metal2 1,193.28                  R11
-``test_mode``                   in   Metal4 1,200.96                  R11
+``scan_in[29:0]``               in   Metal2 1,153.92 to 1,208.64      R13
+``scan_out[29:16]``, ``[9:1]``  out  Metal4 1,153.92 to 1,208.64      R13
+``scan_out[15:10]``, ``[0]``    out  Metal2 1,158.72 to 1,204.80      R13
+``ring_clk``                    in   Metal2 1,169.28                  R13
+``scan_en``                     in   Metal2 1,171.20                  R13
+``ring_rst_n``                  in   Metal2 1,176.00                  R13
+``ring_in_data[7:0]``           in   Metal2 1,176.96 to 1,184.64      R13
+``ring_in_frame``               in   Metal2 1,181.76                  R13
+``ring_out_data[7:0]``          out  Metal2 1,185.60 to 1,192.32      R13
+``ring_out_frame``              out  Metal2 1,193.28                  R13
+``test_mode``                   in   Metal4 1,200.96                  R13
 =============================== ==== ====== ========================= ====
 
 The east edge holds the correction stream above the keep-out, listed below
@@ -203,10 +205,10 @@ from north to south.
 ======================= ==== ====== ========================= ====
 Ports                   Dir  Layer  y (um)                    Run
 ======================= ==== ====== ========================= ====
-``corr_offset[15:0]``   out  Metal3 1,195.32 to 1,216.32      R11
-``corr_valid``          out  Metal3 1,212.12                  R11
-``corr_user[7:0]``      out  Metal3 1,197.00 to 1,211.28      R11
-``corr_ready``          in   Metal3 1,198.68                  R11
+``corr_offset[15:0]``   out  Metal3 1,195.32 to 1,216.32      R13
+``corr_valid``          out  Metal3 1,212.12                  R13
+``corr_user[7:0]``      out  Metal3 1,197.00 to 1,211.28      R13
+``corr_ready``          in   Metal3 1,198.68                  R13
 ======================= ==== ====== ========================= ====
 
 1.5 Partition pins
@@ -643,20 +645,23 @@ Input hold    func   fast   +0.053, ``bin2_q[3]`` into the first skid stage     
 ``build/handoff/`` and writes the files below into
 ``build/handoff/phlox_part/`` and ``build/handoff/phlox_top/``, where
 ``<corner>`` stands for ``slow``, ``typ`` and ``fast`` and ``<mode>`` for
-``func`` and ``shift``. The target fails if any of the files is missing.
+``func`` and ``shift``. The target fails if any of the files is missing or
+if a reference register of the resolved constraints lies more than 5 ps from
+sign-off's mean clock arrival (section 8.5).
 
 =========== ==================================== ==============================================
 Level       File                                 Content
 =========== ==================================== ==============================================
 phlox_part  ``phlox_part.gds``                   Layout with cells and SRAMs
 phlox_part  ``phlox_part.v``                     Routed netlist, without filler cells
-phlox_part  ``phlox_part.lef``                   Abstract
-phlox_part  ``phlox_part_<corner>.lib``          Timing model of the corner
+phlox_part  ``phlox_part.lef``                   Abstract with antenna figures
+phlox_part  ``phlox_part_<mode>_<corner>.lib``   Timing model of the mode and corner
 phlox_part  ``phlox_part_<corner>.spef``         Parasitics, sign-off's extraction of the
                                                  corner
 phlox_part  ``phlox_part.<mode>.sdc``            Constraints of the mode, budgets version 2
 phlox_part  ``phlox_part.<mode>.resolved.sdc``   The same constraints with the reference
                                                  register of each port delay written out
+phlox_part  ``phlox_part.reference.txt``         Residuals of the reference registers
 phlox_part  ``phlox_part.budgets.toml``          Port budgets version 2, the
                                                  ``[[timing.port]]`` tables of
                                                  ``signoff/phlox_part.toml``
@@ -668,17 +673,19 @@ phlox_top   ``phlox_top_flat.gds``               Layout with the partition layou
 phlox_top   ``phlox_top.v``                      Routed netlist, without filler cells. It
                                                  instantiates ``phlox_part`` four times,
                                                  whose module is the partition netlist
-phlox_top   ``phlox_top.lef``                    Abstract
-phlox_top   ``phlox_top_<corner>.lib``           Timing model of the corner
+phlox_top   ``phlox_top.lef``                    Abstract with antenna figures, keep-out
+                                                 open
+phlox_top   ``phlox_top_<mode>_<corner>.lib``    Timing model of the mode and corner
 phlox_top   ``phlox_top_<corner>.spef``          Parasitics of the top's own nets, sign-off's
                                                  extraction of the corner
 phlox_top   ``phlox_top.<mode>.sdc``             Constraints of the mode
 phlox_top   ``phlox_top.<mode>.resolved.sdc``    The same constraints with the reference
                                                  register of each port delay written out
+phlox_top   ``phlox_top.reference.txt``          Residuals of the reference registers
 =========== ==================================== ==============================================
 
-The hand-off of R09 and R11 holds these files, and its layouts are those
-that the sign-offs of R09 and R11 read.
+The hand-off of R09 and R13 holds these files, and its layouts are those
+that the sign-offs of R09 and R13 read.
 
 8.2 Partition constraint sets
 -----------------------------
@@ -804,32 +811,53 @@ A level that places the partition must check the budgets itself, as
 
 Port delays are counted from the mean clock arrival at the level's own
 registers (section 7). The plain SDC files find that reference with
-``at_mean_arrival``, a procedure of the sign-off installation, which names
-one register of each clock whose clock pin then serves as the reference of
-every port delay on that clock. A chip timing set-up without the procedure
-reads the resolved files instead. ``flow/handoff_sdc.tcl`` writes them from
-a timed session of the final database, so each port delay carries the named
-register as its ``-reference_pin``.
+``at_mean_arrival``, a procedure of the sign-off installation. It names one
+register of each clock, whose clock pin then serves as the
+``-reference_pin`` of every port delay on that clock. A chip timing set-up
+without the procedure reads the resolved files instead.
 
-That session reads the slow corner without parasitics, so it names another
-register than sign-off did at each corner. The table below gives the clock
-arrival at the register named in the resolved ``func`` files less the mean
-arrival that sign-off counted from, both midway between early and late
-arrival and timed with sign-off's SPEF file of the corner. A negative
-figure is an earlier arrival.
+``flow/handoff_sdc.tcl`` writes the resolved files with ``write_sdc`` from
+one session of the final database that holds the slow, typical and fast
+corners, each with sign-off's SPEF file. The procedure then names the
+register whose clock arrival is nearest the mean at all three corners
+together. The means of that session equal those of one-corner sessions to
+within 1 fs (R09, R11).
 
-=========== ============ ========== ========== ========== ====
-Level       Clock        Slow (ns)  Typ (ns)   Fast (ns)  Run
-=========== ============ ========== ========== ========== ====
-phlox_part  ``clk``      -0.026     -0.015     -0.012     R09
-phlox_part  ``ring_clk`` -0.004     -0.004     -0.004     R09
-phlox_top   ``clk``      -0.017     -0.010     -0.012     R11
-phlox_top   ``ring_clk`` +0.007     +0.007     +0.007     R11
-=========== ============ ========== ========== ========== ====
+``scripts/check_reference.sh`` times each resolved file again in
+one-corner sessions set up as sign-off's, writes ``<level>.reference.txt``
+into the hand-off folder, and stops ``make handoff`` if a residual exceeds
+5 ps or a figure is missing. A residual is the clock arrival at the named
+register less the mean arrival that sign-off counted from, both midway
+between early and late arrival. A negative figure is an earlier arrival.
+The registers named in the resolved files and their residuals are listed
+below.
+
+=========== ============ ============================================== ====== ====== ====== ====
+Level       Clock        Register                                       Slow   Typ    Fast   Run
+                                                                        (ps)   (ps)   (ps)
+=========== ============ ============================================== ====== ====== ====== ====
+phlox_part  ``clk``      ``u_correlator.sum_ec[0]$_DFF_PN0_``           -3.19  +1.71  -1.46  R09
+phlox_part  ``ring_clk`` ``u_ring_node.command[0]$_DFFE_PN0P_``         -0.22  +0.16  +0.07  R09
+phlox_top   ``clk``      ``u_ratio_estimator.g_lags.g_divider[0].``     -0.14  -1.52  -1.63  R13
+                         ``shifted[6]$_DFFE_PN0P_``
+phlox_top   ``ring_clk`` ``u_ring_node.reply_data[16]$_DFFE_PP_``       +0.19  +0.05  -0.10  R13
+=========== ============ ============================================== ====== ====== ====== ====
 
 An earlier reference makes input setup and output hold that much looser,
 and input hold and output setup that much tighter, than sign-off read
-them. The shift files name the same registers as the ``func`` files.
+them. The shift files name the same registers with the same residuals,
+because the case analysis of scan shift does not move the clock arrivals.
+The resolved files of release 1.0 were written at the slow corner without
+parasitics, and their residuals reached -26 ps (partition ``clk``, slow).
+
+8.6 Other notes
+---------------
+
+- The SPEF files are sign-off's own extraction of the final database. Apart
+  from the date line they are the files that sign-off timed in R09 and R13.
+- DRC and LVS of the top ran on the flat GDS with the partition and the
+  SRAMs as black boxes (R13). The partition was checked in its own
+  sign-off (R09), and the SRAMs are the kit's.
 
 9. Left to the chip and open items
 ==================================
@@ -837,14 +865,13 @@ them. The shift files name the same registers as the ``func`` files.
 The block leaves the following to the chip:
 
 - Metal fill and density. No fill is drawn at either level, and the
-  density rules were not checked (DRC of R09 and R11).
-- Antenna checks above the block. The top's own nets pass its antenna
-  check (R11), but the LEF carries no antenna figures, so a chip wire into
-  a top pin cannot be judged against the gates behind it. Inside the top
-  the same gap at the partition pins is covered by one ``sg13g2_antennanp``
-  diode beside each partition input and each top gate that a partition
-  output drives (1,200 diodes in R11). The top's antenna check could not
-  judge the partition inputs.
+  density rules were not checked (DRC of R09 and R13).
+- Antenna checks of the chip's own wires into the top's pins, against the
+  figures of the top's LEF (section 8.3). Inside the top, the partition's
+  LEF figures let the top's own check judge every net at a partition pin,
+  and ``repair_antennas`` placed 67 diodes in the whole top (R13), ten of
+  them on partition nets, where R11 had 1,261.
+- Its own cells in the keep-out, their rows and their supply (section 1.3).
 - The supply from the chip grid to the top's TopMetal2 straps, and the drop
   in it (section 2.3).
 - Timing of capture cycles and of ``scan_en`` (section 5).
@@ -856,19 +883,23 @@ utilization.
 ============================ ================================================ ========
 Item                         Figure                                           Run
 ============================ ================================================ ========
-Top utilization              40.2% against 52%                                R11
-``rec_data`` loads           64 of the 296 bits of each partition (the lag-0  R11
+Top utilization              39.7% against 52%                                R13
+``rec_data`` loads           64 of the 296 bits of each partition (the lag-0  R13
                              sums and the two sign bits of each lag field)
                              have no load at the top
 ``rec_data`` cost            The 64 unloaded bits cost each partition 192     R07
                              flip-flops (``sg13g2_sdfrbpq_1``, 12,192.8 um2),
                              three per bit, and 64 output buffers
                              (464.5 um2) that drive nothing else
-Top logic cells              19,705 against the planned 12,000                R11
+Top logic cells              19,705 against the planned 12,000                R13
 Surviving mutants            Partition 26 of 30 and 20 of 20 (control draw)   R09
                              caught, survivors 7, 16, 17 and 22
-Surviving mutants            Top 28 of 30 and 19 of 20 (control draw)         R11
+Surviving mutants            Top 28 of 30 and 19 of 20 (control draw)         R13
                              caught, survivors 15, 21 and 105
+Model input checks           The timing models' input setup and hold arcs     R13
+                             leave out the 5% derates and read up to 106 ps
+                             (partition) and 120 ps (top) more slack than
+                             the netlists at ``scan_in``
 ============================ ================================================ ========
 
 The utilization is set by the partition cluster, the keep-out and the east
