@@ -15,8 +15,10 @@ register exactly three cycles later (``spec.rst`` section 3.4). The flat
 timing run times the top with the four partitions cell by cell, which the
 sign-off of the top does not do (section 4). The scan shift simulation
 passes a pattern through every scan chain of both levels on the gate-level
-netlists (section 6). Each check is one command, prints one verdict line and
-exits non-zero on a fail or on any tool error.
+netlists (section 6). Two more judge hand-off views that the sign-off
+command does not read: the reference registers of the resolved constraints
+and the shift-mode timing models (section 7). Each check is one command,
+prints one verdict line and exits non-zero on a fail or on any tool error.
 
 ============================ ================================== ===========
 Check                        Command                            Run time
@@ -32,6 +34,9 @@ Scan shift                   ``make scan-shift``                about 130 s
                                                                 final, 100 s
                                                                 placed, both
                                                                 levels
+Reference registers          ``scripts/check_reference.sh``,    about 30 s
+                             run by ``make handoff``
+Shift models                 ``scripts/shift_models.sh``        about 30 s
 ============================ ================================== ===========
 
 Build outputs go to ``build/checks/``. Both scripts take ``--rtl DIR`` to run
@@ -251,6 +256,7 @@ N4    ``--final``, the same routed netlists        PASS, as R6
 N5    ``--final --part-netlist`` of a missing file FAIL, ``missing`` (no run)
 N6    ``--final``, routed netlists of run R07      PASS, as R6
 N7    ``--final``, routed netlists of R09 and R11  PASS, as R6
+N8    ``--final``, routed netlists of R09 and R13  PASS, as R6
 B3    ``scripts/bin_latency.py`` on the RTL with   PASS, 3 cycles in groups 0 to
       the restructured estimator                   3
 B1    ``scripts/bin_latency.py``                   PASS, 3 cycles in groups 0 to
@@ -441,6 +447,9 @@ F14   ``make flat-timing`` on the sign-off outputs of Done in 44 s, ``u_part2`` 
                                                       fast corner (section 4.7)
 F15   ``make flat-timing`` on the sign-off outputs of Done in 75 s, no budget miss,
       R09 and R11, budgets version 2                  ``runs/flat_timing.rst`` (section 4.7)
+F16   ``scripts/flat_timing.sh --run R13`` on the     Done in 46 s, no budget miss, the run's
+      sign-off outputs of R09 and R13, budgets        name in the table
+      version 2
 ===== =============================================== =======================================
 
 Two faults of the script were found on the way and fixed before these runs.
@@ -790,6 +799,8 @@ S9    ``scripts/scan_shift.sh`` on the routed      PASS, 36 chains, 164 s
       of commit 2d5465c)
 S10   ``scripts/scan_shift.sh`` on the routed      PASS, 36 chains, 112 s
       netlists of runs R09 and R11
+S11   ``scripts/scan_shift.sh`` on the routed      PASS, 36 chains, 113 s
+      netlists of runs R09 and R13
 ===== ============================================ ==================================
 
 Run S3 fails in the simulation alone, since the chain's wiring is intact.
@@ -807,3 +818,70 @@ as unknown bits rather than as a wrong value.
 - The trace follows buffers, hold delay cells and inverters only. Any other
   cell on a chain would be reported as the end of the chain.
 - CI and ``make scan-shift`` use seed 1 alone.
+
+7. Hand-off views
+=================
+
+7.1 Reference registers
+-----------------------
+
+``scripts/check_reference.sh`` runs after ``make handoff`` has written the
+resolved SDC files. For each level, mode and corner it opens a session with
+that corner alone, its SPEF and the plain SDC, as sign-off does, takes the
+mean clock arrival that ``at_mean_arrival`` counts from, and measures the
+arrival at each ``-reference_pin`` of the resolved file midway between early
+and late. It writes ``<level>.reference.txt`` and fails if a residual
+exceeds 5 ps, or on a missing file, a failed session, an unparsed line, a
+pin not found or a missing row. The runs below show it on good and bad
+input.
+
+===== ============================================ ==============================
+Run   Command and input                            Result
+===== ============================================ ==============================
+H1    Resolved files of release 1.0 (R09, R11)     FAIL, 6 partition rows (to
+                                                   -25.99 ps) and 12 top rows
+H2    Top ``func`` file pointed at                 FAIL, +181.06, +116.49 and
+      ``u_correction_out.g_entry[3].value[1]``     +76.74 ps
+H3    Partition ``shift`` file naming a pin that   FAIL, row missing
+      does not exist
+H4    The typical SPEF file removed                FAIL, missing file, typ rows
+                                                   missing
+H5    ``make handoff`` on R09 and R13              PASS, 24 rows within 3.19 ps
+===== ============================================ ==============================
+
+7.2 Shift models
+----------------
+
+``scripts/shift_models.sh`` times each level in ``shift`` mode at each
+corner on its netlist with sign-off's SPEF, and on a wrapper around the
+level's shift model with the same SDC. Per clock it compares the worst
+``scan_in`` setup and hold slack and the ``scan_out`` arrivals and slacks,
+after taking the reference register's clock arrival off the wrapper's
+figures. It fails on a missing figure or port, a failed session, a model
+whose library name is not that of its mode and corner, or a difference
+above 5 ps. The runs below show it on good and bad input.
+
+===== ============================================ ==============================
+Run   Command and input                            Result
+===== ============================================ ==============================
+M1    R09 and R11 models                           FAIL, 24 input figures miss by
+                                                   16 to 121 ps, outputs within
+                                                   0.8 ps
+M2    As M1 with the derates unset in both         PASS, 72 figures within 0.8 ps
+      sessions
+M3    Fast partition model under the slow name     FAIL, outputs off by 0.57 to
+                                                   1.47 ns
+M4    ``func`` model under the ``shift`` name      FAIL, wrong library name
+M5    ``scan_in[3]`` arcs removed from the model   FAIL, port count 5 of 4
+M6    Partition SPEF given to the top              FAIL, drivers not annotated
+M7    R09 and R13 models                           FAIL, 24 input figures miss by
+                                                   16 to 120 ps, outputs within
+                                                   0.6 ps
+===== ============================================ ==============================
+
+The input misses of M1 and M7 are the derates that ``write_timing_model``
+leaves out of input checks (``doc/integration.rst``, section 8.4). They stay
+in as a listed miss, and the script is not part of ``make signoff``. A
+``func`` model relabelled as ``shift`` passes the figures, since the two
+modes differ by at most 0.06 ps at the scan pins, so only the library name
+tells them apart.
