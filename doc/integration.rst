@@ -261,8 +261,8 @@ horizontal straps and the left edge for vertical ones.
 Level       Net   Layer     Straps Width  Pitch  Direction  First to last strap   Length               Run
                                    (um)   (um)
 =========== ===== ========= ====== ====== ====== ========== ===================== ==================== ====
-phlox_top   VDD   TopMetal2 30     5.00   75.60  Horizontal y 71.58 to 2,263.98   x 20.16 to 2,342.88  R11
-phlox_top   VSS   TopMetal2 31     5.00   75.60  Horizontal y 33.78 to 2,301.78   x 20.16 to 2,342.88  R11
+phlox_top   VDD   TopMetal2 30     5.00   75.60  Horizontal y 71.58 to 2,263.98   x 20.16 to 2,342.88  R13
+phlox_top   VSS   TopMetal2 31     5.00   75.60  Horizontal y 33.78 to 2,301.78   x 20.16 to 2,342.88  R13
 phlox_part  VDD   TopMetal1 15     2.20   75.60  Vertical   x 60.38 to 1,118.78   y 11.12 to 873.40    R09
 phlox_part  VSS   TopMetal1 15     2.20   75.60  Vertical   x 22.58 to 1,080.98   y 10.71 to 873.81    R09
 =========== ===== ========= ====== ====== ====== ========== ===================== ==================== ====
@@ -319,13 +319,13 @@ Level       Net   Share of   Measured drop   Measured     Power,       Run
 =========== ===== ========== =============== ============ ============ ====
 phlox_part  VDD   2.0%       0.101           1.21         18.30        R09
 phlox_part  VSS   2.0%       0.089           1.07         18.30        R09
-phlox_top   VDD   1.0%       0.176           2.11         94.74        R11
-phlox_top   VSS   1.0%       0.147           1.76         94.74        R11
+phlox_top   VDD   1.0%       0.176           2.12         94.74        R13
+phlox_top   VSS   1.0%       0.143           1.72         94.74        R13
 =========== ===== ========== =============== ============ ============ ====
 
 The top's 94.74 mW counts each of the four partitions at the 18.30 mW of
 R09. For a partition cell in the top the two shares add up, and the sum of
-the two worst figures (R09 and R11) is 0.277% on VDD and 0.236% on VSS. The
+the two worst figures (R09 and R13) is 0.278% on VDD and 0.233% on VSS. The
 drop of the chip's own grid up to the top's TopMetal2 straps is in neither
 share. No dynamic drop was analysed.
 
@@ -361,7 +361,7 @@ slow corner, 0.88 times at the fast one and the nominal capacitance at the
 typical one. The flow reads these files for its ECO rounds, its final report
 and the timing views, so flow and sign-off time the same wires. The flow's
 final report read setup within 27 ps and hold within 0 ps of sign-off in
-R09, and within 0 ps and 12 ps in R11.
+R09, and within 0 ps and 20 ps in R13.
 
 3.2 Insertion delay at the clock pins
 -------------------------------------
@@ -377,12 +377,12 @@ figures.
 Level       Clock        Corner   Mean arrival Port skew   Run
                                   (ns)         (ns)
 =========== ============ ======== ============ =========== ====
-phlox_top   ``clk``      slow     2.365        0.090       R11
-phlox_top   ``clk``      typ      1.499        0.068       R11
-phlox_top   ``clk``      fast     1.025        0.069       R11
-phlox_top   ``ring_clk`` slow     1.178        0.007       R11
-phlox_top   ``ring_clk`` typ      0.737        0.007       R11
-phlox_top   ``ring_clk`` fast     0.493        0.007       R11
+phlox_top   ``clk``      slow     2.359        0.100       R13
+phlox_top   ``clk``      typ      1.494        0.065       R13
+phlox_top   ``clk``      fast     1.022        0.066       R13
+phlox_top   ``ring_clk`` slow     1.197        0.010       R13
+phlox_top   ``ring_clk`` typ      0.743        0.010       R13
+phlox_top   ``ring_clk`` fast     0.495        0.010       R13
 phlox_part  ``clk``      slow     1.497        0.098       R09
 phlox_part  ``clk``      typ      0.955        0.070       R09
 phlox_part  ``clk``      fast     0.652        0.046       R09
@@ -392,9 +392,9 @@ phlox_part  ``ring_clk`` fast     0.205        0.008       R09
 =========== ============ ======== ============ =========== ====
 
 The sign-off reports also give a clock skew over all registers of
-0.406 ns for the top (R11) and 0.256 ns for the partition (R09), without
-naming the corner. The worst clock slew at the typical corner is 101.9 ps
-at the top (R11) and 67.6 ps in the partition (R09).
+0.401 ns for the top (R13) and 0.256 ns for the partition (R09), without
+naming the corner. The worst clock slew at the typical corner is 92.0 ps
+at the top (R13) and 67.6 ps in the partition (R09).
 
 3.3 Partition boundaries
 ------------------------
@@ -497,9 +497,9 @@ no top flip-flop on the way.
 ========================= ============== ============ ============== ==========
 Top chains                Belongs to     Clock        Length (flops) Run
 ========================= ============== ============ ============== ==========
-0                         top            ``clk``      440            R11
-1, 2, 3, 4                top            ``clk``      439            R11
-5                         top            ``ring_clk`` 87             R11
+0                         top            ``clk``      440            R13
+1, 2, 3, 4                top            ``clk``      439            R13
+5                         top            ``ring_clk`` 87             R13
 6+6g, 8+6g                ``u_part<g>``  ``clk``      432            R09
                           chains 0, 2
 7+6g, 9+6g, 10+6g         ``u_part<g>``  ``clk``      431            R09
@@ -518,21 +518,21 @@ chain passed.
 The scan ports are given in ``doc/interface.rst`` and their budgets in
 section 7. The top has ``scan_in[29:0]``, ``scan_out[29:0]``, ``scan_en``
 and ``test_mode``, and the partition ``scan_in[5:0]`` and ``scan_out[5:0]``.
-The shift timing of R11 is given below.
+The shift timing of R13 is given below.
 
 =============================== ======== ========= ====
 Check                           Corner   Slack     Run
                                          (ns)
 =============================== ======== ========= ====
-Flat setup, shift               slow     +2.040    R11
-Flat hold, shift                fast     +0.047    R11
+Flat setup, shift               slow     +1.617    R13
+Flat hold, shift                fast     +0.047    R13
 =============================== ======== ========= ====
 
 In flat timing every ``scan_*`` port of the four instances meets the
 partition's version 2 budgets in both modes. The least margins are
-+0.518 ns of setup at the ``scan_out`` ports of ``u_part2`` (slow corner)
-and +0.070 ns of hold at the ``scan_in`` ports of ``u_part1`` (fast corner),
-both in ``func`` (R11). Capture cycles (``test_mode`` at 1 and ``scan_en``
++0.453 ns of setup at the ``scan_out`` ports of ``u_part2`` (slow corner)
+and +0.060 ns of hold at the ``scan_in`` ports of ``u_part1`` (fast corner),
+both in ``func`` (R13). Capture cycles (``test_mode`` at 1 and ``scan_en``
 at 0) and the ``scan_en`` transitions are timed in neither mode and are not
 simulated. No compression, test controller or boundary scan is included.
 
@@ -567,13 +567,13 @@ between them and ``u_part3`` leaves 4.0 ns for its wire to the top's
 Ports                      Input    Output   Least margin                            Run
                            (ns)     (ns)
 ========================== ======== ======== ======================================= ====
-Top, ``ring_in_*``         18.00    n/a      +17.513 ns setup from                   R11
+Top, ``ring_in_*``         18.00    n/a      +17.517 ns setup from                   R13
                                              ``ring_in_frame`` (slow, func)
-Top, ``ring_out_*``        n/a      18.00    +18.685 ns setup from ``u_part3`` to    R11
-                                             ``ring_out_data[3]`` (slow, shift)
-Partition, ``ring_*``      22.00    22.00    +2.739 ns setup against the budget      R11
+Top, ``ring_out_*``        n/a      18.00    +18.665 ns setup from ``u_part3`` to    R13
+                                             ``ring_out_data[1]`` (slow, shift)
+Partition, ``ring_*``      22.00    22.00    +2.766 ns setup against the budget      R13
                                              (``u_part3``, ``ring_out_*``, slow)
-Partition, ``ring_*``      22.00    22.00    +0.109 ns hold against the budget       R11
+Partition, ``ring_*``      22.00    22.00    +0.060 ns hold against the budget       R13
                                              (``u_part0``, ``ring_in_*``, fast)
 ========================== ======== ======== ======================================= ====
 
@@ -584,8 +584,8 @@ The top's port budgets are the specification's limits, except for the scan
 ports in ``func``, for which the specification sets none. Each budget is
 the maximum delay that the chip may take outside the pin, counted from the
 mean arrival of the port's clock at the top's port registers. That arrival
-is 2.365 ns after the ``clk`` pin and 1.178 ns after the ``ring_clk`` pin
-at the slow corner in R11 (section 3.2), so a chip budget counted from the
+is 2.359 ns after the ``clk`` pin and 1.197 ns after the ``ring_clk`` pin
+at the slow corner in R13 (section 3.2), so a chip budget counted from the
 pins must add it. The resolved SDC files of the hand-off name a register
 that stands for that mean (section 8.5). Every minimum delay is 0 ns. The
 budgets of ``flow/sdc/phlox_top.func.sdc`` and
@@ -615,22 +615,22 @@ Derate                          5%, early and late, on cells and nets
 =============================== ===============================================
 
 Every port of the top meets a buffer before any logic (sign-off check
-``port_buffers``, R11). The worst port paths of R11 are given below. The
+``port_buffers``, R13). The worst port paths of R13 are given below. The
 sign-off reports list the five worst paths of each clock, so an input path
 appears only where it is among them.
 
 ============= ====== ====== =================================================== ====
 Check         Mode   Corner Slack (ns) and path                                 Run
 ============= ====== ====== =================================================== ====
-Output setup  func   slow   +1.392, ``u_part2/scan_out[3]`` to ``scan_out[21]`` R11
-Output setup  func   typ    +2.574, the same path                               R11
-Output hold   func   slow   +0.500, at ``bin0_ready``                           R11
-Output hold   func   fast   +0.170, at ``bin0_ready``                           R11
-Input setup   func   slow   +17.513, ``ring_in_frame`` into the top ring node   R11
-Input setup   func   slow   ``bin<g>_*`` and ``corr_ready`` not reported        R11
-Input setup   func   typ    +1.980, ``bin3_user[3]`` into the first skid stage  R11
-Input setup   func   fast   +2.776, the same path                               R11
-Input hold    func   fast   +0.053, ``bin2_q[3]`` into the first skid stage     R11
+Output setup  func   slow   +1.174, ``u_part2/scan_out[4]`` to ``scan_out[22]`` R13
+Output setup  func   typ    +2.436, the same path                               R13
+Output hold   func   slow   +0.509, at ``bin0_ready``                           R13
+Output hold   func   fast   +0.173, at ``bin0_ready``                           R13
+Input setup   func   slow   +17.517, ``ring_in_frame`` into the top ring node   R13
+Input setup   func   slow   ``bin<g>_*`` and ``corr_ready`` not reported        R13
+Input setup   func   typ    +2.235, ``bin1_valid`` into the first skid stage    R13
+Input setup   func   fast   +2.894, the same path                               R13
+Input hold    func   fast   +0.052, ``bin2_q[6]`` into the first skid stage     R13
 ============= ====== ====== =================================================== ====
 
 8. Hand-off views
