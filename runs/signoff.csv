@@ -18,16 +18,16 @@ phlox_part,wire_length_um,847663
 phlox_top,bench_correction_latency_cycles,33
 phlox_top,bench_cycles,11388
 phlox_top,bench_dwell_cycles,2048
-phlox_top,cell_area_um2,380393
+phlox_top,cell_area_um2,373881
 phlox_top,core_area_um2,5.38207e+06
 phlox_top,die_area_um2,5.58396e+06
-phlox_top,excepted_endpoints,4658
+phlox_top,excepted_endpoints,4630
 phlox_top,exceptions,16
-phlox_top,hold_slack_ns,0.052825
+phlox_top,hold_slack_ns,0.051757
 phlox_top,max_delays_ns,8.68
 phlox_top,period_ns,8.68
-phlox_top,power_mw,94.7392
-phlox_top,setup_slack_ns,0.362196
+phlox_top,power_mw,94.7431
+phlox_top,setup_slack_ns,0.161633
 phlox_top,synth_cells,21092
-phlox_top,timed_endpoints,14264
-phlox_top,wire_length_um,1.96164e+06
+phlox_top,timed_endpoints,14250
+phlox_top,wire_length_um,1.96109e+06
