@@ -401,7 +401,7 @@ at the top (R13) and 67.6 ps in the partition (R09).
 3.3 Partition boundaries
 ------------------------
 
-Flat timing of R11 gives the arrivals below, in ns from the top's clock
+Flat timing of R13 gives the arrivals below, in ns from the top's clock
 pins, each midway between the early and late arrival of the rising edge.
 The pin figure is taken at the first cell inside the partition's
 clock pin. The partition mean is over all of its flip-flops on that clock,
@@ -466,22 +466,22 @@ between them, and they may overlap in either order. The bench runs
 which apply each reset alone and both in either order, and with
 ``+reset=sweep`` and ``+reset=estimate``, which assert a reset in each cycle
 of a transfer (``tb/README.rst``). All five pass on the RTL, the synthesized
-and the routed netlists in the sign-offs of R09 and R11. The four-state
+and the routed netlists in the sign-offs of R09 and R13. The four-state
 reset simulation of ``doc/checks.rst`` runs ``func`` only and releases both
 resets together.
 
 With ``test_mode`` at 1 the synchronizers pass the reset pins straight
 through, so that the tester controls the resets. The reset pins are bounded
 to 8.68 ns from the pin, and their paths have no hold check. The timing of
-the top's reset paths in R11 is given below.
+the top's reset paths in R13 is given below.
 
 ================================ ====== ====== ============ ====
 Check                            Mode   Corner Slack (ns)   Run
 ================================ ====== ====== ============ ====
-Recovery, after ``reset_sync``   func   slow   +3.151       R11
-Removal, after ``reset_sync``    func   fast   +0.468       R11
-Recovery, from the ``rst_n`` pin shift  slow   +2.040       R11
-Removal, from the pins           shift  all    not reported R11
+Recovery, after ``reset_sync``   func   slow   +2.968       R13
+Removal, after ``reset_sync``    func   fast   +0.465       R13
+Recovery, from the ``rst_n`` pin shift  slow   +1.616       R13
+Removal, from the pins           shift  all    not reported R13
 ================================ ====== ====== ============ ====
 
 5. Scan
@@ -511,9 +511,9 @@ Top chains                Belongs to     Clock        Length (flops) Run
 ========================= ============== ============ ============== ==========
 
 The top's 30 chains hold 11,167 flip-flops, of which 2,221 are in each
-partition. The longest chain has 440 flip-flops. Run S10 of
+partition. The longest chain has 440 flip-flops. Run S11 of
 ``scripts/scan_shift.sh`` (``doc/checks.rst``, section 6) traced the chains
-with ``scripts/scan_chains.py`` on the routed netlists of R09 and R11 and
+with ``scripts/scan_chains.py`` on the routed netlists of R09 and R13 and
 shifted a pattern through all 36 chains of both levels on them, and every
 chain passed.
 
@@ -700,7 +700,7 @@ Version Source files                               Hand-off files               
 2       ``flow/sdc/phlox_part.func.sdc``,          ``phlox_part.<mode>.sdc``,             Derived in ``doc/constraints.rst``,
         ``flow/sdc/phlox_part.shift.sdc`` and the  ``phlox_part.<mode>.resolved.sdc``     section 7. Signed off in R09. Met by
         ``[[timing.port]]`` tables of              and ``phlox_part.budgets.toml``        every instance at both corners and in
-        ``signoff/phlox_part.toml``                                                       both modes in the flat timing of R11
+        ``signoff/phlox_part.toml``                                                       both modes in the flat timing of R13
 1       ``flow/sdc/phlox_part.v1.func.sdc``,       The same names as the source files     Derived in ``doc/constraints.rst``,
         ``flow/sdc/phlox_part.v1.shift.sdc`` and                                          section 6. Met in the partition
         ``flow/sdc/phlox_part.v1.budgets.toml``                                           sign-off of R07. Missed by the
@@ -783,19 +783,19 @@ with the source latency at 0. The files are named
 partition's model of the same mode. Sign-off reads the partition's ``func``
 models in both modes.
 
-``write_timing_model`` leaves the SDC's 5% early and late derates out of
-the setup and hold arcs that it writes at the inputs, while the
-clock-to-output arcs keep them. ``scripts/shift_models.sh`` times each
-level in ``shift`` mode twice, on its netlist with sign-off's SPEF and on a
-wrapper around its shift model, and compares the worst ``scan_in`` setup
-and hold slack and the ``scan_out`` arrivals at each corner. The outputs
-agree within 1 ps. Every input figure of the model reads more slack than
-the netlist, by 16 to 106 ps at the partition and 20 to 121 ps at the top
-(R09, R11), and with the derates unset in both sessions all figures agree
-within 0.8 ps. The ``func`` models are written in the same way, so their
-input checks are optimistic by the same mechanism, which was not measured.
-A chip that times the block on its models must leave that margin at the
-inputs, or time the netlists as ``scripts/flat_timing.sh`` does for the top.
+``write_timing_model`` leaves the SDC's 5% early and late derates out of the
+setup and hold arcs that it writes at the inputs, while the clock-to-output
+arcs keep them. ``scripts/shift_models.sh`` times each level in ``shift``
+mode twice, on its netlist with sign-off's SPEF and on a wrapper around its
+shift model, and compares the worst ``scan_in`` setup and hold slack and the
+``scan_out`` arrivals at each corner. The outputs agree within 1 ps. Every
+input figure of the model reads more slack than the netlist, by 16 to 106 ps
+at the partition and 31 to 120 ps at the top (R09, R13). With the derates
+unset in both sessions all figures agreed within 0.8 ps (R09, R11). The
+``func`` models are written in the same way, so their input checks are
+optimistic by the same mechanism, which was not measured. A chip that times
+the block on its models must leave that margin at the inputs, or time the
+netlists as ``scripts/flat_timing.sh`` does for the top.
 
 The partition's model carries the setup and hold checks of its own paths
 at its pins, but not its port budgets. The top's hold repair sees the
