@@ -160,7 +160,9 @@ check now reads the handed-off LEF. On the release 1.0 LEF (R11) it fails:
 On the R13 hand-off every item passes. ``scripts/keepout_clearance.py``
 found no shape in the keep-out of the flat GDS, and as nearest shapes a
 Metal1 rail 0.22 um and a TopMetal2 strap 2.00 um west of it, and every
-other layer at least 11.12 um north of it, as in R11.
+other layer at least 11.12 um north of it, as in R11. On a copy of the
+same GDS with one 1 um square of Metal2 drawn at (2,200, 100) it fails with
+``INSIDE Metal2 drawing`` and ``FAIL  1 shapes in the keep-out``.
 
 3. Shift models
 ===============
