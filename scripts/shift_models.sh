@@ -20,11 +20,13 @@ fail() {
 
 build=$root/build
 work=""
+mode=shift
 
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=${2:?}; shift ;;
-    -*)     fail "unknown option $1 (--work DIR, then the build root)" ;;
+    --mode) mode=${2:?}; shift ;;
+    -*)     fail "unknown option $1 (--work DIR, --mode func|shift, then the build root)" ;;
     *)      build=$1 ;;
   esac
   shift
@@ -32,7 +34,11 @@ done
 
 [ -d "$build" ] || fail "no build root $build"
 build=$(cd "$build" && pwd)
-work=${work:-$root/build/shift_models}
+case $mode in
+  func|shift) ;;
+  *) fail "mode $mode is neither func nor shift" ;;
+esac
+work=${work:-$root/build/shift_models/$mode}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -41,7 +47,7 @@ for tool in openroad tclsh timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-echo "SHIFT_MODELS: build root $build, work $work"
+echo "SHIFT_MODELS: $mode models, build root $build, work $work"
 start=$SECONDS
 
 # -----------------------------------------------------------------------------
@@ -75,7 +81,7 @@ for level in "${levels[@]}"; do
     for kind in netlist model; do
       name=${level}_${corner}_$kind
       rm -f "$work/$name.data"
-      SHIFT_ACTION=$kind SHIFT_LEVEL=$level SHIFT_CORNER=$corner SHIFT_BUILD=$build \
+      SHIFT_ACTION=$kind SHIFT_MODE=$mode SHIFT_LEVEL=$level SHIFT_CORNER=$corner SHIFT_BUILD=$build \
         SHIFT_WORK=$work SHIFT_DATA=$work/$name.data \
         timeout 1800 openroad -exit -no_init -threads 1 "$script" > "$work/$name.log" 2>&1 &
       pids+=($!)

@@ -35,8 +35,9 @@ set no_time 1e6
 # =============================================================================
 
 proc session_settings {} {
-  global level corner build work data_file platform_dir sram_dir
+  global level corner mode build work data_file platform_dir sram_dir
 
+  set mode      [setting SHIFT_MODE shift]
   set level     [setting SHIFT_LEVEL]
   set corner    [setting SHIFT_CORNER]
   set build     [setting SHIFT_BUILD]
@@ -45,6 +46,7 @@ proc session_settings {} {
 
   if {$level ni {phlox_part phlox_top}} { fail "level '$level' is neither phlox_part nor phlox_top" }
   if {$corner ni {slow typ fast}} { fail "corner '$corner' is not slow, typ or fast" }
+  if {$mode ni {func shift}} { fail "mode '$mode' is neither func nor shift" }
   foreach {name value} [list SHIFT_BUILD $build SHIFT_WORK $work SHIFT_DATA $data_file] {
     if {$value eq ""} { fail "$name is not set" }
   }
@@ -59,11 +61,11 @@ proc require_files {files} {
   }
 }
 
-# The shift SDC without set_driving_cell, as the views were written. Each
-# session writes its own copy, since four run side by side.
+# The SDC of the mode without set_driving_cell, as the views were written.
+# Each session writes its own copy, since four run side by side.
 proc filtered_sdc {kind} {
-  global root level corner work
-  set sdc $root/flow/sdc/$level.shift.sdc
+  global root level corner mode work
+  set sdc $root/flow/sdc/$level.$mode.sdc
   require_files [list $sdc]
   set filtered $work/${level}_${corner}_$kind.sdc
   set source [open $sdc]
@@ -80,21 +82,21 @@ proc filtered_sdc {kind} {
 }
 
 proc model_file {name} {
-  global build corner
-  return $build/$name/views/${name}_shift_$corner.lib
+  global build corner mode
+  return $build/$name/views/${name}_${mode}_$corner.lib
 }
 
 # A model of another mode or corner copied under this name is refused
 proc check_model {file name} {
-  global corner
+  global corner mode
   set stream [open $file]
   set head [read $stream 4096]
   close $stream
   if {![regexp {library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> library]} {
     fail "no library name in $file"
   }
-  if {$library ne "${name}_shift_$corner"} {
-    fail "$file holds library $library, not ${name}_shift_$corner"
+  if {$library ne "${name}_${mode}_$corner"} {
+    fail "$file holds library $library, not ${name}_${mode}_$corner"
   }
 }
 
@@ -337,14 +339,40 @@ proc write_wrapper {netlist level wrapper file} {
 # Figures of both sessions
 # =============================================================================
 
-# Per clock: the worst slack of the paths from scan_in, and at scan_out the
-# latest max arrival, the earliest min arrival and the worst slacks. The
-# count of ports with a path guards the worst figures against a port that
-# the model leaves unconstrained.
+# Per clock: the worst slack of the paths from the inputs, and at the
+# outputs the latest max arrival, the earliest min arrival and the worst
+# slacks. Shift mode takes the scan ports, func mode every data port, that
+# is every port but the clocks and those held by case analysis. The count of
+# ports with a path guards the worst figures against a port that the model
+# leaves unconstrained.
+proc port_sets {} {
+  global mode
+  if {$mode eq "shift"} {
+    return [list [get_ports scan_in*] [get_ports scan_out*]]
+  }
+  set excluded {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set excluded [get_full_name $source] 1
+    }
+  }
+  foreach name {scan_en test_mode} {
+    dict set excluded $name 1
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![dict exists $excluded [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  return [list $inputs [all_outputs]]
+}
+
 proc scan_figures {} {
   set figures {}
   set ports {}
-  foreach port [get_ports scan_in*] {
+  lassign [port_sets] inputs outputs
+  foreach port $inputs {
     foreach side {max min} name {input_setup input_hold} {
       foreach path_end [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
         set clock [get_name [get_property $path_end startpoint_clock]]
@@ -353,7 +381,7 @@ proc scan_figures {} {
       }
     }
   }
-  foreach port [get_ports scan_out*] {
+  foreach port $outputs {
     foreach side {max min} name {output_setup output_hold} arrival_name {output_max_arrival output_min_arrival} {
       foreach path_end [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
         set clock [get_name [get_property $path_end endpoint_clock]]
