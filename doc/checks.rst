@@ -17,7 +17,10 @@ sign-off of the top does not do (section 4). The scan shift simulation
 passes a pattern through every scan chain of both levels on the gate-level
 netlists (section 6). Two more judge hand-off views that the sign-off
 command does not read: the reference registers of the resolved constraints
-and the shift-mode timing models (section 7). Each check is one command,
+and the shift-mode timing models (section 7). The strict antenna check
+reads the flat GDS across the partitions' edges, which the sign-off
+command's antenna check sees only through the abstract (section 8). Each
+check is one command,
 prints one verdict line and exits non-zero on a fail or on any tool error.
 
 ============================ ================================== ===========
@@ -37,6 +40,8 @@ Scan shift                   ``make scan-shift``                about 130 s
 Reference registers          ``scripts/check_reference.sh``,    about 30 s
                              run by ``make handoff``
 Shift models                 ``scripts/shift_models.sh``        about 30 s
+Strict antenna check         ``scripts/antenna_strict.py``,     see section 8
+                             run by ``make signoff``
 ============================ ================================== ===========
 
 Build outputs go to ``build/checks/``. Both scripts take ``--rtl DIR`` to run
@@ -885,3 +890,50 @@ in as a listed miss, and the script is not part of ``make signoff``. A
 ``func`` model relabelled as ``shift`` passes the figures, since the two
 modes differ by at most 0.06 ps at the scan pins, so only the library name
 tells them apart.
+
+
+8. Strict antenna check
+=======================
+
+8.1 Method
+----------
+
+The sign-off command's antenna check reads the routed database of each
+level, where the top sees a partition as its abstract. A net that crosses a
+partition's edge is judged there on the pin's ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA`` alone, since the installed OpenROAD reads no partial
+metal area of a macro pin (``doc/integration.rst``, section 8.3), so the
+partition's own metal on such a net is never added to the top's. The kit's
+antenna deck reads the flat GDS but counts any diffusion that the finished
+net reaches as a protection diode, so a gate whose driver is joined only on
+a higher metal passes however much lower metal charges it.
+
+``scripts/antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` at
+run time into its work folder (nothing of the kit is kept in the
+repository) with three changes: the diode flag of the finished net is never
+set; each layer's step reads the diffusion joined to the gate through that
+layer and the ones below; and that layer's metal or via area counts unless
+the joined diffusion exceeds 0.16 um2 (the kit's diode threshold). Every
+ratio is then held to the no-diode limits, Ant.b (200) for metal and Ant.d
+(20) for vias, summed from Metal1 or Via1 up, as the kit's deck sums them.
+The script runs KLayout in deep mode on the flat top GDS
+(``build/phlox_top/6_final_flat.gds``, which holds the four partitions) and
+reads the report. It fails on any marker of rules Ant.a to Ant.i, and on a
+deck that no longer takes each change exactly once, a KLayout run that ends
+with an error, does not end within two hours or writes no report, a report
+that does not parse, or one that lacks a rule. Each marker is listed with
+its gate's box and the ratio that was judged.
+
+``make signoff`` starts it beside the sign-off runs and collects it as the
+last step (``antenna-strict``); CI runs its self-test.
+
+8.2 Seen to fail
+----------------
+
+``scripts/antenna_strict.py --selftest`` writes two one-net layouts: a
+0.13 x 0.5 um gate whose poly reaches a 100 x 0.4 um Metal2 line, once
+without a diode and once with 1 um2 of n diffusion joined from the Metal2
+line. The first must fail and the second pass. On the commit that added
+the script the first failed with one marker on each of Ant.b_Metal2 to
+Ant.b_TopMetal2 (ratio 617.8) and the second passed with no marker.
+

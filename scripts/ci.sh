@@ -47,6 +47,7 @@ step coverage           coverage_both
 # Own simulations
 step reset-sim          scripts/reset_sim.sh
 step bin-latency        python3 scripts/bin_latency.py
+step antenna-selftest   python3 scripts/antenna_strict.py --selftest --threads 2 --work build/ci/antenna_strict
 
 # Partition through global placement, with its gate and early sign-off
 step part-place-gate    make --no-print-directory ci-place-part

@@ -37,6 +37,13 @@ signoff_level() {
   [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -q "SIGNOFF PASS"
 }
 
+# The strict antenna check of the flat top GDS takes over half an hour on
+# four threads, so it runs beside the sign-off runs and is collected last
+antenna_log=build/signoff/logs/antenna-strict.run.log
+python3 scripts/antenna_strict.py --gds build/phlox_top/6_final_flat.gds --top phlox_top \
+  --work build/signoff/antenna_strict --threads 4 > "$antenna_log" 2>&1 &
+antenna_pid=$!
+
 # The partition first, since the top's levels check reads its report
 step phlox_part     signoff_level phlox_part
 step phlox_top      signoff_level phlox_top
@@ -49,6 +56,15 @@ step bin-latency    python3 scripts/bin_latency.py
 step flat-timing    scripts/flat_timing.sh --run "$RUN"
 step floorplan      make --no-print-directory check-floorplan TOP_CHECK_STAGE=6_final \
                      PART_PLACED=build/phlox_part/6_final.odb TOP_CHECK_LEF=build/handoff/phlox_top/phlox_top.lef
+
+# The step's time is the wait for it
+antenna_result() {
+  wait $antenna_pid
+  local status=$?
+  cat "$antenna_log"
+  return $status
+}
+step antenna-strict antenna_result
 
 echo
 if [ ${#failures[@]} -ne 0 ]; then
