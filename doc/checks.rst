@@ -857,8 +857,8 @@ H5    ``make handoff`` on R09 and R13              PASS, 24 rows within 3.19 ps
 7.2 Shift models
 ----------------
 
-``scripts/shift_models.sh`` times each level in ``shift`` mode at each
-corner on its netlist with sign-off's SPEF, and on a wrapper around the
+``scripts/shift_models.sh`` times each level in ``shift`` mode (or, with
+``--mode func``, in ``func`` mode at every data port) at each corner on its netlist with sign-off's SPEF, and on a wrapper around the
 level's shift model with the same SDC. Per clock it compares the worst
 ``scan_in`` setup and hold slack and the ``scan_out`` arrivals and slacks,
 after taking the reference register's clock arrival off the wrapper's
@@ -882,6 +882,10 @@ M6    Partition SPEF given to the top              FAIL, drivers not annotated
 M7    R09 and R13 models                           FAIL, 24 input figures miss by
                                                    16 to 120 ps, outputs within
                                                    0.6 ps
+M8    R14 models, ``--mode func`` and then         FAIL both: ``shift`` as M7;
+      ``--mode shift``                             ``func`` 24 input figures
+                                                   miss by -272 to +383 ps,
+                                                   outputs within 1.2 ps
 ===== ============================================ ==============================
 
 The input misses of M1 and M7 are the derates that ``write_timing_model``
@@ -937,3 +941,11 @@ line. The first must fail and the second pass. On the commit that added
 the script the first failed with one marker on each of Ant.b_Metal2 to
 Ant.b_TopMetal2 (ratio 617.8) and the second passed with no marker.
 
+8.3 Runs
+--------
+
+On the R14 build (``runs/r14_release.rst``, section 4) the check passed
+on the partition's GDS (0 markers, 11 minutes on four threads) and failed
+on the flat top GDS (26 markers on three nets, ratios 206.6, 219.9 and
+228.6, 42 minutes). The fail stays in as a listed miss (``README.rst``,
+section 5).

@@ -792,8 +792,15 @@ shift model, and compares the worst ``scan_in`` setup and hold slack and the
 input figure of the model reads more slack than the netlist, by 16 to 106 ps
 at the partition and 31 to 120 ps at the top (R09, R13). With the derates
 unset in both sessions all figures agreed within 0.8 ps (R09, R11). The
-``func`` models are written in the same way, so their input checks are
-optimistic by the same mechanism, which was not measured. A chip that times
+``func`` models, written in the same way and compared by
+``scripts/shift_models.sh --mode func`` at every data port, agree within
+1.2 ps at the outputs. Their ``clk`` input errors are of the same kind (up
+to 106 ps of setup and 73 ps of hold slack too many at the partition, 216
+and 118 ps at the top), but at the ``ring_clk`` inputs the partition's model
+reads up to 383 ps more setup slack than its netlist and the top's up to
+272 ps less, for a cause not found (R14, ``runs/r14_release.rst``,
+section 3). The netlists' own ``ring_clk`` input slack is 7.2 ns or more
+for setup and 0.16 ns or more for hold at the block's constraints. A chip that times
 the block on its models must leave that margin at the inputs, or time the
 netlists as ``scripts/flat_timing.sh`` does for the top.
 
@@ -870,7 +877,9 @@ The block leaves the following to the chip:
   figures of the top's LEF (section 8.3). Inside the top, the partition's
   LEF figures let the top's own check judge every net at a partition pin,
   and ``repair_antennas`` placed 67 diodes in the whole top (R13), ten of
-  them on partition nets, where R11 had 1,261.
+  them on partition nets, where R11 had 1,261. The project's strict check of
+  the flat GDS still finds three nets over the limit behind macro and
+  partition pins (R14, ``runs/r14_release.rst`` section 4), which are open.
 - Its own cells in the keep-out, their rows and their supply (section 1.3).
 - The supply from the chip grid to the top's TopMetal2 straps, and the drop
   in it (section 2.3).
@@ -900,6 +909,14 @@ Model input checks           The timing models' input setup and hold arcs     R1
                              leave out the 5% derates and read up to 106 ps
                              (partition) and 120 ps (top) more slack than
                              the netlists at ``scan_in``
+``func`` model inputs        At ``ring_clk`` inputs the partition's ``func``  R14
+                             model reads up to 383 ps more setup slack than
+                             its netlist and the top's up to 272 ps less;
+                             cause not found
+Strict antenna check         Three nets of the flat top GDS over the Ant.b    R14
+                             limit of 200 (206.6, 219.9, 228.6), with gates
+                             inside the loop SRAM, inside ``u_part3`` and on
+                             a partition output; no diode placed yet
 ============================ ================================================ ========
 
 The utilization is set by the partition cluster, the keep-out and the east
