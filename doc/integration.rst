@@ -798,8 +798,10 @@ unset in both sessions all figures agreed within 0.8 ps (R09, R11). The
 to 106 ps of setup and 73 ps of hold slack too many at the partition, 216
 and 118 ps at the top), but at the ``ring_clk`` inputs the partition's model
 reads up to 383 ps more setup slack than its netlist and the top's up to
-272 ps less, for a cause not found (R14, ``runs/r14_release.rst``,
-section 3). The netlists' own ``ring_clk`` input slack is 7.2 ns or more
+272 ps less (R14, ``runs/r14_release.rst``, section 3). The
+partition's figure equals the ``ring_clk`` latency that the comparison
+takes off the reset ports' ``set_max_delay -ignore_clock_latency`` paths,
+so it is most likely the comparison's error; the top's cause was not found. The netlists' own ``ring_clk`` input slack is 7.2 ns or more
 for setup and 0.16 ns or more for hold at the block's constraints. A chip that times
 the block on its models must leave that margin at the inputs, or time the
 netlists as ``scripts/flat_timing.sh`` does for the top.
@@ -911,8 +913,9 @@ Model input checks           The timing models' input setup and hold arcs     R1
                              the netlists at ``scan_in``
 ``func`` model inputs        At ``ring_clk`` inputs the partition's ``func``  R14
                              model reads up to 383 ps more setup slack than
-                             its netlist and the top's up to 272 ps less;
-                             cause not found
+                             its netlist (most likely the comparison's
+                             error at the reset ports) and the top's up to
+                             272 ps less, cause not found
 Strict antenna check         Three nets of the flat top GDS over the Ant.b    R14
                              limit of 200 (206.6, 219.9, 228.6), with gates
                              inside the loop SRAM, inside ``u_part3`` and on
