@@ -43,7 +43,7 @@ floorplan: $(TOP_BUILD)/2_2_power.odb
 place:     $(TOP_BUILD)/3_3_detail_place.odb
 report:    $(TOP_BUILD)/3_4_timing.rpt
 clock_tree: $(TOP_BUILD)/4_1_clock_tree.odb
-route:     $(TOP_BUILD)/5_4_eco.odb
+route:     $(TOP_BUILD)/5_5_antenna.odb
 final:     $(TOP_BUILD)/6_final.odb
 gds:       $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final_flat.gds
 
@@ -160,7 +160,14 @@ $(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(EXTRACT)/5_3_eco/parasitics
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.sum
 	$(call eco_round,5_3_eco,5_4_eco)
 
-$(TOP_BUILD)/6_final.sum: $(TOP_BUILD)/5_4_eco.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl \
+# Diodes on the nets that the strict antenna check of the flat GDS marked
+$(TOP_BUILD)/5_5_antenna.sum: $(TOP_BUILD)/5_4_eco.odb $(FLOW_DIR)/antenna.tcl $(STAGE_TCL) FORCE
+	$(update_stamp)
+
+$(TOP_BUILD)/5_5_antenna.odb: $(TOP_BUILD)/5_5_antenna.sum
+	$(call route_stage,antenna,5_5_antenna)
+
+$(TOP_BUILD)/6_final.sum: $(TOP_BUILD)/5_5_antenna.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl \
                           $(STAGE_TCL) FORCE
 	$(update_stamp)
 

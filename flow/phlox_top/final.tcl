@@ -4,7 +4,7 @@
 # =============================================================================
 
 source [file dirname [info script]]/load.tcl
-load_stage_corners 5_4_eco.odb
+load_stage_corners 5_5_antenna.odb
 
 # Extraction drops the router's patches, so sign-off's extraction of the
 # final database runs in a session of its own after this one
