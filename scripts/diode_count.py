@@ -21,14 +21,17 @@ if db.getChip() is None:
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# The old flow named its boundary diodes; repair_antennas names its own ANTENNA_*
+# The old flow named its boundary diodes, the strict antenna stage names its
+# own strict_antenna_*, and repair_antennas names its own ANTENNA_*
 counts = {}
 area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getName() != args.master:
         continue
-    origin = "boundary" if inst.getName().startswith("boundary_diode") else "repair"
+    name = inst.getName()
+    origin = ("boundary" if name.startswith("boundary_diode")
+              else "strict" if name.startswith("strict_antenna_") else "repair")
     counts[origin] = counts.get(origin, 0) + 1
     area += master.getWidth() * master.getHeight() / dbu / dbu
 
