@@ -947,5 +947,10 @@ Ant.b_TopMetal2 (ratio 617.8) and the second passed with no marker.
 On the R14 build (``runs/r14_release.rst``, section 4) the check passed
 on the partition's GDS (0 markers, 11 minutes on four threads) and failed
 on the flat top GDS (26 markers on three nets, ratios 206.6, 219.9 and
-228.6, 42 minutes). The fail stays in as a listed miss (``README.rst``,
-section 5).
+228.6, 42 minutes).
+
+The top's stage ``5_5_antenna`` (``flow/phlox_top/antenna.tcl``) then put an
+``sg13g2_antennanp`` beside each of the three sink pins. On R14's routed
+top with that stage added (R15, ``runs/r15_strict_antenna_eco.rst``) the
+check passed on the flat top GDS (0 markers, 33 minutes), and in the
+release run R16 it passed again (0 markers, 34 minutes, ``runs/r16_release.rst``).

@@ -30,6 +30,19 @@ Constraint values are taken from the files named with them. Both levels are
 signed off, the partition in R09 and the top in R13, each with SIGNOFF PASS.
 The open items are listed in section 9.
 
+Release 1.1 was built by the release run R16 from commit 336f88c
+(``runs/r16_release.rst``), with SIGNOFF PASS at both levels. R16 rebuilt
+the partition of R09 and the top of R13 with one stage added at the top,
+``5_5_antenna``, which puts a diode on each of the three nets that the
+strict antenna check of the flat GDS failed (section 9). R16's partition
+layout and both LEF abstracts are those of R14, which repeated R09 and
+R13. At the top, R16 moved the sign-off slack, power, cell area and diode
+count, the reference residuals and the figures of ``runs/flat_timing.rst``:
+tables whose rows name R16 give R16's figures, and
+``runs/r16_release.rst`` lists every sign-off figure of R16 beside R14's.
+The other top rows name R13 and give R13's figures, which R16 was not
+compared with row by row.
+
 Coordinates are in micrometres from the lower-left corner of the level's
 own die, in its own frame.
 
@@ -847,9 +860,9 @@ Level       Clock        Register                                       Slow   T
 =========== ============ ============================================== ====== ====== ====== ====
 phlox_part  ``clk``      ``u_correlator.sum_ec[0]$_DFF_PN0_``           -3.19  +1.71  -1.46  R09
 phlox_part  ``ring_clk`` ``u_ring_node.command[0]$_DFFE_PN0P_``         -0.22  +0.16  +0.07  R09
-phlox_top   ``clk``      ``u_ratio_estimator.g_lags.g_divider[0].``     -0.14  -1.52  -1.63  R13
+phlox_top   ``clk``      ``u_ratio_estimator.g_lags.g_divider[0].``     -0.87  -2.23  -2.37  R16
                          ``shifted[6]$_DFFE_PN0P_``
-phlox_top   ``ring_clk`` ``u_ring_node.reply_data[16]$_DFFE_PP_``       +0.19  +0.05  -0.10  R13
+phlox_top   ``ring_clk`` ``u_ring_node.reply_data[16]$_DFFE_PP_``       +0.20  +0.06  -0.09  R16
 =========== ============ ============================================== ====== ====== ====== ====
 
 An earlier reference makes input setup and output hold that much looser,
@@ -863,9 +876,9 @@ parasitics, and their residuals reached -26 ps (partition ``clk``, slow).
 ---------------
 
 - The SPEF files are sign-off's own extraction of the final database. Apart
-  from the date line they are the files that sign-off timed in R09 and R13.
+  from the date line they are the files that sign-off timed in R09 and R16.
 - DRC and LVS of the top ran on the flat GDS with the partition and the
-  SRAMs as black boxes (R13). The partition was checked in its own
+  SRAMs as black boxes (R13, R16). The partition was checked in its own
   sign-off (R09), and the SRAMs are the kit's.
 
 9. Left to the chip and open items
@@ -880,8 +893,11 @@ The block leaves the following to the chip:
   LEF figures let the top's own check judge every net at a partition pin,
   and ``repair_antennas`` placed 67 diodes in the whole top (R13), ten of
   them on partition nets, where R11 had 1,261. The project's strict check of
-  the flat GDS still finds three nets over the limit behind macro and
-  partition pins (R14, ``runs/r14_release.rst`` section 4), which are open.
+  the flat GDS then found three nets over the limit behind macro and
+  partition pins (R14, ``runs/r14_release.rst`` section 4). The top's stage
+  ``5_5_antenna`` puts a diode beside each of their sink pins, and
+  ``repair_antennas`` two more on a net that the stage's routing moved: 72
+  diodes in R16, and the strict check passes on R16's flat GDS.
 - Its own cells in the keep-out, their rows and their supply (section 1.3).
 - The supply from the chip grid to the top's TopMetal2 straps, and the drop
   in it (section 2.3).
@@ -916,10 +932,6 @@ Model input checks           The timing models' input setup and hold arcs     R1
                              its netlist (most likely the comparison's
                              error at the reset ports) and the top's up to
                              272 ps less, cause not found
-Strict antenna check         Three nets of the flat top GDS over the Ant.b    R14
-                             limit of 200 (206.6, 219.9, 228.6), with gates
-                             inside the loop SRAM, inside ``u_part3`` and on
-                             a partition output; no diode placed yet
 ============================ ================================================ ========
 
 The utilization is set by the partition cluster, the keep-out and the east

@@ -33,6 +33,8 @@ r13_antenna_views.rst       sign-off     top       +0.162    0.000     +0.052   
 r14_release.rst             release      part      +0.225    0.000     +0.051   0     0           498,408
 r14_release.rst             release      top       +0.162    0.000     +0.052   0     0           516,550
 r15_strict_antenna_eco.rst  sign-off     top       +0.160    0.000     +0.050   0     0           516,577
+r16_release.rst             release      part      +0.225    0.000     +0.051   0     0           498,408
+r16_release.rst             release      top       +0.160    0.000     +0.050   0     0           516,577
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast
