@@ -151,27 +151,16 @@ proc run_netlist {} {
   read_sdc [filtered_sdc netlist]
   set_propagated_clock [all_clocks]
 
-  # Port delays count from the clock arrival at the pin that at_mean_arrival
-  # chose. The wrapper has no such pin and counts them from the clock edge,
-  # so the rising-edge arrival there is the offset between the two sessions.
-  set references {}
+  # The reference registers must exist, or the port delays are unanchored
   foreach clock {clk ring_clk} {
     set words [at_mean_arrival $clock]
-    set index [lsearch -exact $words -reference_pin]
-    if {$index < 0} { fail "at_mean_arrival $clock names no reference pin on the netlist" }
-    set pin [lindex $words $index+1]
-    puts "SHIFT_MODELS: at_mean_arrival $clock on the netlist: -reference_pin [get_full_name $pin]"
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    foreach value [list $late $early] {
-      if {![string is double -strict $value] || abs($value) > $::no_time} {
-        fail "no clock arrival at reference pin [get_full_name $pin]"
-      }
+    if {[lsearch -exact $words -reference_pin] < 0} {
+      fail "at_mean_arrival $clock names no reference pin on the netlist"
     }
-    dict set references $clock [list [get_full_name $pin] $late $early]
+    puts "SHIFT_MODELS: at_mean_arrival $clock on the netlist: $words"
   }
 
-  write_data netlist $netlist $references
+  write_data netlist $netlist
 }
 
 proc check_linked {} {
@@ -232,7 +221,7 @@ proc has_load {pin} {
 proc run_model {} {
   global level corner build work platform_dir
 
-  set model   [model_file $level]
+  set model   [setting SHIFT_MODEL [model_file $level]]
   set lef     $build/$level/views/$level.lef
   set netlist $build/$level/6_final.v
   set tech    $platform_dir/lef/sg13g2_tech.lef
@@ -266,22 +255,17 @@ proc run_model {} {
   read_sdc [filtered_sdc model]
   set_propagated_clock [all_clocks]
 
-  # With no register in the wrapper, at_mean_arrival must give the clock
-  # alone, so the netlist session's reference arrival is the whole offset
-  set references {}
+  # With no register in the wrapper, at_mean_arrival gives the clock alone
   foreach clock {clk ring_clk} {
     set words [at_mean_arrival $clock]
     if {$words ne [list -clock $clock]} {
       fail "at_mean_arrival $clock gives '$words' on the wrapper, not '-clock $clock'"
     }
-    puts "SHIFT_MODELS: at_mean_arrival $clock on the wrapper: $words"
-    dict set references $clock [list none 0.0 0.0]
   }
 
-  write_data model $model $references
+  write_data model $model
 }
 
-# Every port of the level's netlist, under its own name, on one model instance
 proc write_wrapper {netlist level wrapper file} {
   set stream [open $netlist]
   set state search
@@ -339,17 +323,9 @@ proc write_wrapper {netlist level wrapper file} {
 # Figures of both sessions
 # =============================================================================
 
-# Per clock: the worst slack of the paths from the inputs, and at the
-# outputs the latest max arrival, the earliest min arrival and the worst
-# slacks. Shift mode takes the scan ports, func mode every data port, that
-# is every port but the clocks and those held by case analysis. The count of
-# ports with a path guards the worst figures against a port that the model
-# leaves unconstrained.
+# Every data port, that is every port but the clocks and those held by
+# case analysis in either mode
 proc port_sets {} {
-  global mode
-  if {$mode eq "shift"} {
-    return [list [get_ports scan_in*] [get_ports scan_out*]]
-  }
   set excluded {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -368,92 +344,107 @@ proc port_sets {} {
   return [list $inputs [all_outputs]]
 }
 
-proc scan_figures {} {
+# Every figure is a time at the port itself, so neither session needs the
+# other's clock arrivals. At an input it is the latest required time for
+# setup and the earliest for hold (slack plus or less the port's own
+# arrival), per capturing clock and data edge. At an output it is the latest
+# and earliest arrival per launching clock and edge, less the arrival at the
+# start where a path starts at an input port, since the port delays of the
+# netlist count from a reference register and those of the wrapper from the
+# clock edge.
+proc port_figures {} {
   set figures {}
-  set ports {}
   lassign [port_sets] inputs outputs
   foreach port $inputs {
-    foreach side {max min} name {input_setup input_hold} {
-      foreach path_end [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set clock [get_name [get_property $path_end startpoint_clock]]
-        set figures [keep $figures $clock $name min [get_property $path_end slack]]
-        dict set ports $clock $name [get_full_name $port] 1
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+      foreach rf {rise fall} {
+        foreach side {max min} figure {input_setup input_hold} {
+          foreach path_end [find_timing_paths -${rf}_from $port -to $clock -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path_end slack]
+            set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+            set value [expr {$side eq "max" ? $slack + $arrival : $arrival - $slack}]
+            set figures [keep $figures [get_name $clock] $figure $name $rf \
+                           [expr {$side eq "max" ? "min" : "max"}] $value]
+          }
+        }
       }
     }
   }
   foreach port $outputs {
-    foreach side {max min} name {output_setup output_hold} arrival_name {output_max_arrival output_min_arrival} {
-      foreach path_end [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set clock [get_name [get_property $path_end endpoint_clock]]
-        set figures [keep $figures $clock $name min [get_property $path_end slack]]
-        set arrival [get_property [lindex [get_property $path_end points] end] arrival]
-        set figures [keep $figures $clock $arrival_name [expr {$side eq "max" ? "max" : "min"}] $arrival]
-        dict set ports $clock $name [get_full_name $port] 1
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+      foreach rf {rise fall} {
+        foreach side {max min} figure {output_max_arrival output_min_arrival} {
+          foreach path_end [find_timing_paths -from $clock -${rf}_to $port -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set points [get_property $path_end points]
+            set value [get_property [lindex $points end] arrival]
+            set start [get_property [lindex $points 0] pin]
+            if {[$start is_top_level_port]} {
+              set value [expr {$value - [get_property [lindex $points 0] arrival]}]
+            }
+            set figures [keep $figures [get_name $clock] $figure $name $rf $side $value]
+          }
+        }
       }
     }
   }
-  dict for {clock names} $ports {
-    dict for {name found} $names {
-      dict set figures $clock ${name}_ports [dict size $found]
-    }
-  }
   return $figures
 }
 
-proc keep {figures clock name pick value} {
+proc keep {figures clock figure port rf pick value} {
   if {![string is double -strict $value] || abs($value) > $::no_time} {
-    fail "unparsed or missing $name figure '$value' on $clock"
+    fail "unparsed or missing $figure figure '$value' of $port $rf on $clock"
   }
-  if {[dict exists $figures $clock $name]} {
-    set value [tcl::mathfunc::$pick $value [dict get $figures $clock $name]]
+  set key [list $clock $figure $port $rf]
+  if {[dict exists $figures $key]} {
+    set value [tcl::mathfunc::$pick $value [dict get $figures $key]]
   }
-  dict set figures $clock $name $value
+  dict set figures $key $value
   return $figures
 }
 
-proc write_data {kind source references} {
-  global level corner data_file
-  set figures [scan_figures]
+proc write_data {kind source} {
+  global level corner mode data_file
+  set figures [port_figures]
+  if {![dict size $figures]} { fail "no port of $level has a timed path in $mode mode" }
   set stream [open $data_file.tmp w]
-  puts $stream [list session $level $corner $kind $source]
-  dict for {clock reference} $references {
-    puts $stream [list reference $clock {*}$reference]
-  }
-  dict for {clock names} $figures {
-    dict for {name value} $names {
-      puts $stream [list figure $clock $name [format [expr {[string match *_ports $name] ? "%d" : "%.4f"}] $value]]
-    }
+  puts $stream [list session $level $corner $mode $kind $source]
+  dict for {key value} $figures {
+    puts $stream [list figure {*}$key [format %.5f $value]]
   }
   puts $stream complete
   close $stream
   file rename -force $data_file.tmp $data_file
-  puts "SHIFT_MODELS: $level $corner $kind written to $data_file"
+  puts "SHIFT_MODELS: $level $corner $kind, [dict size $figures] figures written to $data_file"
 }
 
 # =============================================================================
 # Comparison table (tclsh)
 # =============================================================================
 
-# 5 ps covers what a correct model may lose: Liberty values are written to
-# 0.01 ps, and each output arc is evaluated again at the port load through
-# its driver's table, which moved the arrivals by less than 1 ps on R09 and
-# R11. Port counts must match exactly.
-# Note that write_timing_model sets the SDC's derates aside, so the model's
-# setup and hold arcs carry none while the netlist derates the data and clock
-# paths behind each input. The input figures differ by that much.
-set tolerance 0.005
-
-# Offset that the model's figure carries against the netlist's, from the
-# reference pin's late or early clock arrival
-array set offset_sign {
-  input_setup        {+1 late}
-  input_hold         {-1 early}
-  output_setup       {-1 late}
-  output_hold        {+1 early}
-  output_max_arrival {0 late}
-  output_min_arrival {0 early}
+# The excess is the slack that the model reads beyond the netlist at one
+# port, clock and edge. A model may read less slack than its netlist, up to
+# the margin, but never more.
+set excess_margin 0.020
+array set excess_sign {
+  input_setup        +1
+  input_hold         -1
+  output_max_arrival -1
+  output_min_arrival +1
 }
-set figure_order {input_setup input_hold output_setup output_hold output_max_arrival output_min_arrival}
+set figure_order {input_setup input_hold output_max_arrival output_min_arrival}
+
+# An output table serves both the late and the early arrival, see the
+# correction below
+array set excess_allowed {
+  input_setup        0.0
+  input_hold         0.0
+  output_max_arrival 0.0005
+  output_min_arrival 0.0005
+}
 
 proc read_data {file} {
   if {![file isfile $file]} { fail "missing session data $file" }
@@ -466,96 +457,91 @@ proc read_data {file} {
     set fields [lassign $line kind]
     switch -- $kind {
       session {
-        if {[llength $fields] != 4} { fail "unparsed session record in $file: $line" }
+        if {[llength $fields] != 5} { fail "unparsed session record in $file: $line" }
         dict set data session $fields
       }
-      reference {
-        if {[llength $fields] != 4} { fail "unparsed reference record in $file: $line" }
-        lassign $fields clock pin late early
-        dict set data reference $clock [list $pin $late $early]
-      }
       figure {
-        if {[llength $fields] != 3} { fail "unparsed figure record in $file: $line" }
-        lassign $fields clock name value
+        if {[llength $fields] != 5} { fail "unparsed figure record in $file: $line" }
+        set value [lindex $fields end]
         if {![string is double -strict $value]} { fail "unparsed figure in $file: $line" }
-        dict set data figure $clock $name $value
+        dict set data figure [lrange $fields 0 3] $value
       }
       default { fail "unparsed record in $file: $line" }
     }
   }
+  if {![dict exists $data session] || ![dict exists $data figure]} { fail "session data $file holds no figure" }
   return $data
 }
 
+# Excess per port of one netlist and model pair, keyed as the figures are.
+# Both sessions must time exactly the same ports, clocks and edges.
+proc pair_excess {netlist_file model_file} {
+  global excess_sign
+  set netlist [read_data $netlist_file]
+  set model [read_data $model_file]
+  lassign [dict get $netlist session] level corner mode
+  lassign [dict get $model session] model_level model_corner model_mode
+  if {$model_level ne $level || $model_corner ne $corner || $model_mode ne $mode} {
+    fail "$netlist_file and $model_file hold different sessions"
+  }
+  set a [dict get $netlist figure]
+  set b [dict get $model figure]
+  set only_a [lmap key [dict keys $a] {expr {[dict exists $b $key] ? [continue] : $key}}]
+  set only_b [lmap key [dict keys $b] {expr {[dict exists $a $key] ? [continue] : $key}}]
+  if {[llength $only_a] || [llength $only_b]} {
+    fail "$level $corner $mode: [llength $only_a] figures only on the netlist ([lrange $only_a 0 2]),\
+          [llength $only_b] only on the model ([lrange $only_b 0 2])"
+  }
+  set excess {}
+  dict for {key value} $a {
+    set figure [lindex $key 1]
+    dict set excess $key [expr {$excess_sign($figure) * ([dict get $b $key] - $value)}]
+  }
+  return [list $level $corner $mode $excess]
+}
+
 proc write_table {} {
-  global tolerance offset_sign figure_order
+  global excess_margin excess_allowed figure_order
   set pairs [setting SHIFT_PAIRS]
   if {![llength $pairs]} { fail "SHIFT_PAIRS names no session data" }
 
   set rows {}
-  set count_rows {}
-  set references {}
   set misses {}
   foreach {netlist_file model_file} $pairs {
-    set netlist [read_data $netlist_file]
-    set model [read_data $model_file]
-    lassign [dict get $netlist session] level corner
-    lassign [dict get $model session] model_level model_corner
-    if {$model_level ne $level || $model_corner ne $corner} {
-      fail "$netlist_file and $model_file hold different sessions"
-    }
+    lassign [pair_excess $netlist_file $model_file] level corner mode excess
     foreach clock {clk ring_clk} {
-      if {![dict exists $netlist reference $clock]} { fail "$netlist_file has no reference for $clock" }
-      lassign [dict get $netlist reference $clock] pin late early
-      lappend references "$level $corner $clock: $pin, late [format %.4f $late] ns, early [format %.4f $early] ns"
-
-      foreach name $figure_order {
-        lassign [pair_values $netlist $model $netlist_file $model_file $clock $name] a b
-        lassign $offset_sign($name) sign side
-        set offset [expr {$sign * ($side eq "late" ? $late : $early)}]
-        set error [expr {$b - $a - $offset}]
-        set verdict [expr {abs($error) <= $tolerance ? "ok" : "MISS"}]
-        if {$verdict eq "MISS"} { lappend misses "$level $corner $clock $name" }
-        lappend rows [list $level $corner $clock $name [format %.4f $a] [format %.4f $b] \
-                        [format %+.4f [expr {$b - $a}]] [format %+.4f $offset] [format %+.4f $error] $verdict]
-      }
-
-      set counts {}
-      set verdict ok
-      foreach name $figure_order {
-        if {[string match *arrival $name]} continue
-        lassign [pair_values $netlist $model $netlist_file $model_file $clock ${name}_ports] a b
-        if {$a != $b} {
-          set verdict MISS
-          lappend misses "$level $corner $clock ${name}_ports"
+      foreach figure $figure_order {
+        set values {}
+        set worst ""
+        set count 0
+        dict for {key value} $excess {
+          lassign $key key_clock key_figure port rf
+          if {$key_clock ne $clock || $key_figure ne $figure} continue
+          lappend values $value
+          if {$worst eq "" || $value > [lindex $worst 0]} { set worst [list $value "$port $rf"] }
+          if {$value > $excess_allowed($figure) || $value < -$excess_margin} {
+            incr count
+            lappend misses [format "%s %s %s %s %s %s: %+.4f ns" $level $mode $corner $clock $figure "$port $rf" $value]
+          }
         }
-        lappend counts "$a/$b"
+        if {![llength $values]} continue
+        lappend rows [list $level $mode $corner $clock $figure [llength $values] \
+                        [format %+.4f [tcl::mathfunc::max {*}$values]] [format %+.4f [tcl::mathfunc::min {*}$values]] \
+                        [lindex $worst 1] $count [expr {$count ? "MISS" : "ok"}]]
       }
-      lappend count_rows [list $level $corner $clock {*}$counts $verdict]
     }
   }
 
-  print_table {Level Corner Clock Figure "A (ns)" "B (ns)" "B-A (ns)" "Offset (ns)" "Error (ns)" Verdict} $rows
-  puts "SHIFT_MODELS: error is B-A less the offset, tolerance [format %.4f $tolerance] ns"
-  puts "SHIFT_MODELS:"
-  print_table {Level Corner Clock "Input setup" "Input hold" "Output setup" "Output hold" Verdict} $count_rows
-  puts "SHIFT_MODELS: ports with a path, A/B"
-  puts "SHIFT_MODELS:"
-  foreach reference $references {
-    puts "SHIFT_MODELS: reference pin of $reference"
-  }
-  foreach miss $misses {
+  print_table {Level Mode Corner Clock Figure Ports "Most (ns)" "Least (ns)" "Most at" Misses Verdict} $rows
+  puts "SHIFT_MODELS: excess is the slack that the model reads beyond the netlist, per port and edge;\
+        ok from [format %+.4f -$excess_margin] ns to +0.0000 ns at inputs and +0.0005 ns at outputs"
+  foreach miss [lrange $misses 0 39] {
     puts "SHIFT_MODELS MISS: $miss"
   }
-  return [llength $misses]
-}
-
-proc pair_values {netlist model netlist_file model_file clock name} {
-  set values {}
-  foreach data [list $netlist $model] file [list $netlist_file $model_file] {
-    if {![dict exists $data figure $clock $name]} { fail "$file has no $name figure on $clock" }
-    lappend values [dict get $data figure $clock $name]
+  if {[llength $misses] > 40} {
+    puts "SHIFT_MODELS MISS: [expr {[llength $misses] - 40}] more"
   }
-  return $values
+  return [llength $misses]
 }
 
 proc print_table {header rows} {
@@ -573,6 +559,140 @@ proc print_table {header rows} {
 }
 
 # =============================================================================
+# Model correction (tclsh)
+# =============================================================================
+
+# write_timing_model sets the SDC's derates aside, and it credits the
+# capture clock's latency to paths that a set_max_delay -ignore_clock_latency
+# bounds. Each setup and hold value of the raw model is therefore moved by
+# the excess that its port, clock and edge showed against the netlist, plus
+# a guard of 1 ps for the five decimals of the Liberty file.
+#
+# One clock-to-output table serves both the latest and the earliest
+# arrival, and both came out early by the same 0.1 to 2 ps against the
+# netlist (R16), so each table is raised by half the difference of the late
+# and early excess. What is left is half their sum, under 0.5 ps, and the
+# comparison allows that much at the outputs.
+set correction_guard 0.001
+
+proc write_corrected {} {
+  global correction_guard
+  set raw    [setting SHIFT_RAW]
+  set output [setting SHIFT_OUTPUT]
+  foreach {name value} [list SHIFT_RAW $raw SHIFT_OUTPUT $output] {
+    if {$value eq ""} { fail "$name is not set" }
+  }
+  lassign [pair_excess [setting SHIFT_NETLIST_DATA] [setting SHIFT_MODEL_DATA]] level corner mode excess
+
+  set shifts {}
+  dict for {key value} $excess {
+    lassign $key clock figure port rf
+    set shift [expr {$value + $correction_guard}]
+    switch -- $figure {
+      input_setup        { dict set shifts [list $port $clock setup_rising $rf] $shift }
+      input_hold         { dict set shifts [list $port $clock hold_rising $rf] $shift }
+      output_max_arrival - output_min_arrival {
+        set other [expr {$figure eq "output_max_arrival" ? "output_min_arrival" : "output_max_arrival"}]
+        set other_key [list $clock $other $port $rf]
+        if {[dict exists $excess $other_key]} {
+          set late [expr {$figure eq "output_max_arrival" ? $value : [dict get $excess $other_key]}]
+          set early [expr {$figure eq "output_max_arrival" ? [dict get $excess $other_key] : $value}]
+          dict set shifts [list $port $clock edge $rf] [expr {($late - $early) / 2.0}]
+        } elseif {$figure eq "output_max_arrival"} {
+          dict set shifts [list $port $clock edge $rf] $shift
+        } else {
+          dict set shifts [list $port $clock edge $rf] [expr {-$shift}]
+        }
+      }
+    }
+  }
+
+  set source [open $raw]
+  set lines [split [read $source] \n]
+  close $source
+  set text {}
+  set group {}
+  set depth 0
+  set pin ""
+  set done {}
+  foreach line $lines {
+    if {$depth == 0} {
+      if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set group [list $line]
+        set depth 1
+        continue
+      }
+      lappend text $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+    if {$depth > 0} continue
+
+    set related ""
+    set type ""
+    foreach member $group {
+      regexp {^\s*related_pin\s*:\s*"([^"]+)"} $member -> related
+      regexp {^\s*timing_type\s*:\s*(\w+)} $member -> type
+    }
+    switch -- $type {
+      setup_rising - hold_rising {
+        lappend text {*}[shift_group $group $pin $related $type {rise_constraint fall_constraint} $shifts $raw done]
+      }
+      rising_edge {
+        lappend text {*}[shift_group $group $pin $related edge {cell_rise cell_fall} $shifts $raw done]
+      }
+      default {
+        lappend text {*}$group
+      }
+    }
+  }
+  if {$depth != 0} { fail "unbalanced braces in $raw" }
+  set missing [lmap key [dict keys $shifts] {expr {[dict exists $done $key] ? [continue] : $key}}]
+  if {[llength $missing]} { fail "$raw has no arc for [llength $missing] timed figures: [lrange $missing 0 2]" }
+
+  set sink [open $output.tmp w]
+  puts $sink "/* Written by scripts/shift_models.tcl from write_timing_model's $level $mode $corner model:\
+             setup and hold values moved by their excess over the netlist and [format %.3f $correction_guard] ns,\
+             clock-to-output values by half the difference of their late and early excess */"
+  puts $sink [join $text \n]
+  close $sink
+  file rename -force $output.tmp $output
+  puts "SHIFT_MODELS: [dict size $done] figures of $raw applied, written to $output"
+}
+
+# One timing group with the values of its rise and fall tables moved by the
+# shift of their key. An arc that no session timed is refused.
+proc shift_group {group pin related kind tables shifts raw done_name} {
+  upvar $done_name done
+  set result {}
+  set table ""
+  foreach line $group {
+    if {[regexp {^\s*(\w+)\(} $line -> name] && $name in $tables} {
+      set table $name
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> before numbers after]} {
+      set rf [expr {[string match rise* $table] || [string match *_rise $table] ? "rise" : "fall"}]
+      set key [list $pin $related $kind $rf]
+      if {![dict exists $shifts $key]} { fail "$raw has a $kind $table arc of $pin to $related that no session timed" }
+      set shift [dict get $shifts $key]
+      set values [lmap number [split $numbers ,] {
+        set number [string trim $number]
+        if {![string is double -strict $number]} { fail "unparsed value '$number' of $key in $raw" }
+        format %.5f [expr {$number + $shift}]
+      }]
+      set line "$before[join $values ,]$after"
+      dict set done $key 1
+      set table ""
+    } elseif {[regexp {^\s*\}} $line]} {
+      set table ""
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+# =============================================================================
 # Entry
 # =============================================================================
 
@@ -581,6 +701,7 @@ if {[catch {
     netlist { session_settings; run_netlist }
     model   { session_settings; run_model }
     table   { if {[write_table]} { exit 2 } }
+    correct { write_corrected }
     default { fail "unknown SHIFT_ACTION '$action'" }
   }
 } message]} {

@@ -30,6 +30,7 @@ VIEW_SOURCES = $(PART_BUILD)/$(PART_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(SDC_
                $(PHLOX_ROOT)/flow/sdc/phlox_part.shift.sdc $(PHLOX_ROOT)/flow/corner_rc.tcl \
                $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef)
 PART_MODELS  = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_VIEWS)/phlox_part_$(mode)_$(corner).lib))
+PART_RAW_MODELS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_VIEWS)/raw/phlox_part_$(mode)_$(corner).lib))
 
 STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -180,7 +181,7 @@ $(PART_VIEWS)/views.sum: $(VIEW_SOURCES) FORCE
 	$(update_stamp)
 
 # The slow func session also writes the LEF
-$(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_VIEWS)/views.sum
+$(PART_VIEWS)/raw/phlox_part_shift_fast.lib: $(PART_VIEWS)/views.sum
 	$(call views_stage,slow,func)
 	$(call views_stage,typ,func)
 	$(call views_stage,fast,func)
@@ -188,7 +189,21 @@ $(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_VIEWS)/views.sum
 	$(call views_stage,typ,shift)
 	$(call views_stage,fast,shift)
 
-$(PART_VIEWS)/phlox_part.abstract.lef $(filter-out %_shift_fast.lib,$(PART_MODELS)): $(PART_VIEWS)/phlox_part_shift_fast.lib
+$(PART_VIEWS)/phlox_part.abstract.lef $(filter-out %_shift_fast.lib,$(PART_RAW_MODELS)): $(PART_VIEWS)/raw/phlox_part_shift_fast.lib
+
+# The routed partition's models are aligned with its netlist and SPEF. A
+# placed one has neither, so CI's early top reads its raw models.
+ifeq ($(PART_VIEW_STAGE),6_final)
+$(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_RAW_MODELS) $(PART_VIEWS)/phlox_part.lef $(PART_BUILD)/6_final.v \
+                                         $(PHLOX_ROOT)/flow/correct_models.sh $(PHLOX_ROOT)/scripts/shift_models.tcl
+	$(PHLOX_ROOT)/flow/correct_models.sh phlox_part $(PART_VIEWS) $(BUILD_ROOT) > $(LOGS)/views_correct.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/views_correct.log; exit 1; }
+else
+$(PART_VIEWS)/phlox_part_shift_fast.lib: $(PART_RAW_MODELS)
+	cp $(PART_RAW_MODELS) $(PART_VIEWS)/
+endif
+
+$(filter-out %_shift_fast.lib,$(PART_MODELS)): $(PART_VIEWS)/phlox_part_shift_fast.lib
 
 # Antenna figures of each pin from the wires and cells behind it
 $(PART_VIEWS)/phlox_part.lef: $(PART_VIEWS)/phlox_part.abstract.lef $(PART_BUILD)/$(PART_VIEW_STAGE).odb \

@@ -50,8 +50,11 @@ if {$stage eq "6_final"} {
 # write_timing_model counts source latency into every arc
 set_clock_latency -source 0 [all_clocks]
 
+# The raw model misses the derates and the set_max_delay bounds of the
+# inputs, see flow/correct_models.sh
+file mkdir $part_views/raw
 write_timing_model -library_name phlox_part_${mode}_$corner -cell_name phlox_part \
-  $part_views/phlox_part_${mode}_$corner.lib
+  $part_views/raw/phlox_part_${mode}_$corner.lib
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $part_views/phlox_part.abstract.lef
 }

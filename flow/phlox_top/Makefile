@@ -206,13 +206,14 @@ top_views_stage = mkdir -p $(TOP_VIEWS) $(LOGS) && CORNER=$(1) MODE=$(2) \
 
 PART_MODELS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PART_VIEWS)/phlox_part_$(mode)_$(corner).lib))
 TOP_MODELS  = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(TOP_VIEWS)/phlox_top_$(mode)_$(corner).lib))
+TOP_RAW_MODELS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(TOP_VIEWS)/raw/phlox_top_$(mode)_$(corner).lib))
 
 $(TOP_VIEWS)/views.sum: $(TOP_BUILD)/6_final.odb $(EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef $(FLOW_DIR)/views.tcl \
                         $(SDC_FILE) $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc $(PART_MODELS) FORCE
 	$(update_stamp)
 
 # The slow func session also writes the LEF
-$(TOP_VIEWS)/phlox_top_shift_fast.lib: $(TOP_VIEWS)/views.sum
+$(TOP_VIEWS)/raw/phlox_top_shift_fast.lib: $(TOP_VIEWS)/views.sum
 	$(call top_views_stage,slow,func)
 	$(call top_views_stage,typ,func)
 	$(call top_views_stage,fast,func)
@@ -220,7 +221,15 @@ $(TOP_VIEWS)/phlox_top_shift_fast.lib: $(TOP_VIEWS)/views.sum
 	$(call top_views_stage,typ,shift)
 	$(call top_views_stage,fast,shift)
 
-$(TOP_VIEWS)/phlox_top.abstract.lef $(filter-out %_shift_fast.lib,$(TOP_MODELS)): $(TOP_VIEWS)/phlox_top_shift_fast.lib
+$(TOP_VIEWS)/phlox_top.abstract.lef $(filter-out %_shift_fast.lib,$(TOP_RAW_MODELS)): $(TOP_VIEWS)/raw/phlox_top_shift_fast.lib
+
+# Models aligned with the netlist and SPEF
+$(TOP_VIEWS)/phlox_top_shift_fast.lib: $(TOP_RAW_MODELS) $(TOP_VIEWS)/phlox_top.lef $(TOP_BUILD)/6_final.v \
+                                       $(PHLOX_ROOT)/flow/correct_models.sh $(PHLOX_ROOT)/scripts/shift_models.tcl
+	$(PHLOX_ROOT)/flow/correct_models.sh phlox_top $(TOP_VIEWS) $(BUILD_ROOT) > $(LOGS)/views_correct.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/views_correct.log; exit 1; }
+
+$(filter-out %_shift_fast.lib,$(TOP_MODELS)): $(TOP_VIEWS)/phlox_top_shift_fast.lib
 
 # Antenna figures of each pin, with the partition's own behind its pins, and
 # the keep-out left open

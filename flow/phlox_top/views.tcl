@@ -43,8 +43,11 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/extract/6_final/parasitics/$stdcell_corner($corner).spef
 set_clock_latency -source 0 [all_clocks]
 
+# The raw model misses the derates and the set_max_delay bounds of the
+# inputs, see flow/correct_models.sh
+file mkdir $top_views/raw
 write_timing_model -library_name phlox_top_${mode}_$corner -cell_name phlox_top \
-  $top_views/phlox_top_${mode}_$corner.lib
+  $top_views/raw/phlox_top_${mode}_$corner.lib
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $top_views/phlox_top.abstract.lef
 }
