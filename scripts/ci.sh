@@ -7,60 +7,125 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -rf build/ci/status
+mkdir -p build/ci/status
+begin=$SECONDS
 
+# Each step writes its log and a status file, and prints its verdict line
+# when it ends. A failed step's line and log tail go out in one write, so
+# that lanes running side by side cannot split them.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
+  local verdict=FAIL
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    printf "PASS  %-26s %5d s\n" "$name" $((SECONDS - start))
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf "FAIL  %-26s %5d s\n" "$name" $((SECONDS - start))
-    tail -n 25 "$log" | sed 's/^/      /'
+    verdict=PASS
   fi
+  local seconds=$((SECONDS - start))
+  echo "$verdict $seconds $((start - begin))" > "build/ci/status/$name"
+  local line
+  line=$(printf "%-4s  %-26s %5d s   started at %4d s" "$verdict" "$name" "$seconds" $((start - begin)))
+  if [ $verdict = FAIL ]; then
+    line+=$'\n'$(tail -n 25 "$log" | sed 's/^/      /')
+  fi
+  printf '%s\n' "$line"
 }
 
 # Coverage of both levels, side by side
 coverage_both() {
-  signoff run signoff/phlox_part.toml --only coverage --out build/signoff/ci_part_coverage &
+  signoff run signoff/phlox_part.toml -j 3 --only coverage --out build/signoff/ci_part_coverage &
   local part=$!
-  signoff run signoff/phlox_top.toml --only coverage --out build/signoff/ci_top_coverage
+  signoff run signoff/phlox_top.toml -j 3 --only coverage --out build/signoff/ci_top_coverage
   local top=$?
   wait $part
   local status=$?
   [ $top -eq 0 ] && [ $status -eq 0 ]
 }
 
-# Sources, bench and mutants
-step lint-lags          scripts/lint_lags.sh
-step part-function      signoff run signoff/phlox_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part_function
-step top-function       signoff run signoff/phlox_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step coverage           coverage_both
+# -----------------------------------------------------------------------------
+# Lanes
+# -----------------------------------------------------------------------------
 
-# Own simulations
-step reset-sim          scripts/reset_sim.sh
-step bin-latency        python3 scripts/bin_latency.py
-step antenna-selftest   python3 scripts/antenna_strict.py --selftest --threads 2 --work build/ci/antenna_strict
+# Three lanes share the fifteen cores: four for placement, six and five for
+# the sign-off runs. OpenROAD is held at four threads by flow/common.mk and
+# signoff by -j, so that no lane goes over its share. Note that a signoff run
+# starts both of its Verilator builds at four threads each, which takes it
+# over its -j for the first minute or two.
 
-# Partition through global placement, with its gate and early sign-off
-step part-place-gate    make --no-print-directory ci-place-part
-step part-early         signoff run signoff/phlox_part.toml --early build/phlox_part/3_1_global_place.odb --out build/signoff/ci_part_early
+# Placement and the checks on it
+placement_lane() {
+  step part-place-gate    make --no-print-directory ci-place-part
+  step part-place         make --no-print-directory place-part
+  step top-place          make --no-print-directory place-top PART_VIEW_STAGE=3_3_detail_place
+  step floorplan-check    make --no-print-directory check-floorplan
+  step scan-shift         scripts/scan_shift.sh --placed &
+  step top-early          signoff run signoff/phlox_top.toml -j 2 --early build/phlox_top/3_3_detail_place.odb \
+                            --out build/signoff/ci_top_early
+  step lint-lags          scripts/lint_lags.sh
+  step reset-sim          scripts/reset_sim.sh
+  step antenna-selftest   python3 scripts/antenna_strict.py --selftest --threads 2 --work build/ci/antenna_strict
+  wait
+}
 
-# Both levels placed, then the top's early sign-off and the floorplan check
-step part-place         make --no-print-directory place-part
-step top-place          make --no-print-directory place-top PART_VIEW_STAGE=3_3_detail_place
-step scan-shift         scripts/scan_shift.sh --placed
-step top-early          signoff run signoff/phlox_top.toml --early build/phlox_top/3_3_detail_place.odb --out build/signoff/ci_top_early
-step floorplan-check    make --no-print-directory check-floorplan
+# Partition bench, mutants and coverage
+partition_lane() {
+  step part-function      signoff run signoff/phlox_part.toml -j 6 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_part_function
+  step coverage           coverage_both
+}
+
+# The partition's early sign-off reads the gate's database
+top_lane() {
+  local placement=$1
+  step top-function       signoff run signoff/phlox_top.toml -j 5 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_top_function
+  while [ ! -f build/ci/status/part-place-gate ] && kill -0 "$placement" 2> /dev/null; do
+    sleep 5
+  done
+  step part-early         signoff run signoff/phlox_part.toml -j 2 --early build/phlox_part/3_1_global_place.odb \
+                            --out build/signoff/ci_part_early
+  step bin-latency        python3 scripts/bin_latency.py
+}
+
+placement_lane &
+placement=$!
+partition_lane &
+top_lane "$placement" &
+wait
+
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+
+# A step without a status file did not run, and fails
+steps=(lint-lags part-function top-function coverage reset-sim bin-latency antenna-selftest
+       part-place-gate part-early part-place top-place scan-shift top-early floorplan-check)
+passed=0
+failed=0
+failures=()
+echo
+for name in "${steps[@]}"; do
+  verdict=MISSING
+  if [ -f "build/ci/status/$name" ]; then
+    read -r verdict seconds start < "build/ci/status/$name"
+  fi
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  if [ "$verdict" = MISSING ]; then
+    printf "%-4s  %-26s   did not run\n" FAIL "$name"
+  else
+    printf "%-4s  %-26s %5d s   started at %4d s\n" "$verdict" "$name" "$seconds" "$start"
+  fi
+done
 
 echo
+echo "wall time $((SECONDS - begin)) s"
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"
 fi
