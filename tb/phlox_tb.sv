@@ -1244,6 +1244,199 @@ module phlox_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets: each reset kind in the wait of a READ of ESTIMATE
+  // ---------------------------------------------------------------------------
+
+  // After a core reset a READ of ESTIMATE waits for the end of the loop-state
+  // initialization. A ring reset in that wait closes the transfer at the ring
+  // side only, so the first frame after it starts a new request while the
+  // core may still hold the old one.
+  localparam int WAIT_MARGIN = 16;
+  localparam int WAIT_POLLS  = 40;
+
+  // A WRITE answered OK takes effect within 12 ring cycles. The handshake
+  // then closes within two ring-side synchronizations of three cycles, one
+  // ring cycle to lower the request and a core cycle or two, so a header 24
+  // edges after the WRITE's status byte must find the transfer closed.
+  localparam int WRITE_CLOSED = 24;
+
+  logic        ready_up    = 1'b0;
+  int unsigned ready_edge  = 0;
+  int          wait_window = 0;
+  int          wait_busy   = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ready_up = 1'b0;
+    end else if (!ready_up && bin_ready[0]) begin
+      ready_up   = 1'b1;
+      ready_edge = u_ring.edge_count;
+    end
+  end
+
+  task automatic send_top(input logic [1:0] command, input logic [7:0] addr, input logic [31:0] data,
+                          output int id);
+    u_ring.send({command, 1'b0, 2'b00, 3'd0}, addr, data, 7, 1, id);
+  endtask
+
+  task automatic status_of(input int id, output logic [7:0] status, output logic [31:0] data);
+    int length;
+    u_ring.wait_back(id, length);
+    status = (length == 7) ? u_ring.back_bytes[id][6] : ST_NONE;
+    data   = u_ring.data_of(id);
+  endtask
+
+  // Request 0 is a READ of LOOP_KP, 1 a READ of another user's ESTIMATE and
+  // 2 a WRITE of LOOP_KP, each in the first frame that the ring carries after
+  // the reset
+  task automatic reset_in_wait(input int kind, input int offset, input int request);
+    string       what;
+    logic [7:0]  first_user;
+    logic [7:0]  other_user;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0]  status;
+    logic [31:0] data;
+    logic        early;
+    logic        reading;
+    logic        replied;
+    logic        closed_checked;
+    int          first_id;
+    int          sent_id;
+    int          request_id;
+    int          write_id;
+    int          fetch_id;
+    int          status_edge;
+    int          request_edge;
+    int          release_edge;
+    int          polls;
+
+    case (request)
+      0:       what = "READ of LOOP_KP";
+      1:       what = "READ of ESTIMATE";
+      default: what = "WRITE of LOOP_KP";
+    endcase
+    what = $sformatf("reset kind %0d in ring cycle %0d of the wait, then %s", kind, offset, what);
+    first_user = 8'($urandom_range(255, 0));
+    do other_user = 8'($urandom_range(255, 0)); while (other_user == first_user);
+    value = other_value(0, 32'h0100);
+
+    // Core reset, then a READ of ESTIMATE in the first frame after it
+    pulse_reset(1);
+    @(negedge ring_clk);
+    first_id = u_ring.next_id;
+    fork
+      send_top(CMD_READ, A_ESTIMATE, {8'($urandom), 16'd0, first_user}, sent_id);
+      begin
+        while (u_ring.next_id <= first_id || !u_ring.sent_valid[first_id]) @(negedge ring_clk);
+        status_edge = int'(u_ring.sent_edge[first_id]) + 6;
+        while (int'(u_ring.edge_count) < status_edge + offset) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #($urandom_range(int'(RING_NS * 1000.0) - 1, 1) * 1ps);
+        early = !ready_up && !bin_ready[0];
+        assert_reset(kind);
+        #(RESET_NS * 1ns);
+        release_reset(kind);
+        release_edge = int'(u_ring.edge_count);
+      end
+    join
+
+    // New request in the first frame that the ring can carry, and a WRITE
+    // that must meet an open READ
+    if (kind[1]) begin
+      while (int'(u_ring.edge_count) < release_edge + 3) @(negedge ring_clk);
+    end else begin
+      @(negedge ring_clk);
+    end
+    case (request)
+      0: begin
+        send_top(CMD_READ, A_LOOP_KP, $urandom(), request_id);
+        expected = 32'h0100;
+      end
+      1: begin
+        send_top(CMD_READ, A_ESTIMATE, {24'($urandom), other_user}, request_id);
+        expected = 32'd0;
+      end
+      default: begin
+        send_top(CMD_WRITE, A_LOOP_KP, value, request_id);
+        expected = value;
+      end
+    endcase
+    reading = (request != 2);
+    if (reading) send_top(CMD_WRITE, A_LOOP_KP, value, write_id);
+    send_top(CMD_FETCH, 8'h00, $urandom(), fetch_id);
+    request_edge = int'(u_ring.sent_edge[request_id]) + 6;
+
+    status_of(first_id, status, data);
+    if (status != ST_OK && !(kind[1] && status == ST_NONE)) begin
+      fail($sformatf("%s: READ of ESTIMATE %02x after the core reset answered %02x, expected 01", what, first_user, status));
+    end
+    status_of(request_id, status, data);
+    if (status != ST_OK) fail($sformatf("%s: new request answered %02x, expected 01", what, status));
+    if (reading) begin
+      status_of(write_id, status, data);
+      if (status != ST_BUSY) fail($sformatf("%s: WRITE right after the new READ answered %02x, expected 02", what, status));
+    end
+
+    // FETCH until the old response is long past: NO_DATA before a new READ,
+    // BUSY and then the new READ's own value after it
+    replied        = 1'b0;
+    closed_checked = reading;
+    polls          = 0;
+    forever begin
+      status_of(fetch_id, status, data);
+      if (reading) begin
+        if (status == ST_OK && data == expected) begin
+          replied = 1'b1;
+        end else if (status != ST_BUSY || replied) begin
+          fail($sformatf("%s: FETCH gave %02x data %08x, expected %s01 data %08x", what, status, data,
+                         replied ? "" : "02 or ", expected));
+          break;
+        end
+      end else if (!(status == ST_NO_DATA || (kind == 1 && !early && status == ST_OK && data == 32'd0))) begin
+        fail($sformatf("%s: FETCH gave %02x data %08x with no READ since the reset, expected 05", what, status, data));
+        break;
+      end
+
+      if (ready_up && int'(u_ring.edge_count) >= int'(ready_edge) + WAIT_MARGIN && closed_checked && replied) break;
+      polls++;
+      if (polls > WAIT_POLLS) begin
+        fail($sformatf("%s: no reply after %0d FETCHes", what, polls));
+        break;
+      end
+
+      // The WRITE must have closed by now, so a READ of LOOP_KP is served
+      if (!closed_checked && int'(u_ring.edge_count) + 14 > request_edge + WRITE_CLOSED) begin
+        while (int'(u_ring.edge_count) < request_edge + WRITE_CLOSED) @(negedge ring_clk);
+        for (int attempt = 0; attempt < WAIT_POLLS; attempt++) begin
+          send_top(CMD_READ, A_LOOP_KP, $urandom(), write_id);
+          status_of(write_id, status, data);
+          if (status != ST_BUSY) break;
+          if (attempt == 0) begin
+            fail($sformatf("%s: READ of LOOP_KP %0d ring edges after the WRITE's status byte answered BUSY",
+                           what, int'(u_ring.sent_edge[write_id]) - request_edge));
+          end
+          wait_busy++;
+          repeat (4) @(negedge ring_clk);
+        end
+        if (status != ST_OK) fail($sformatf("%s: READ of LOOP_KP after the WRITE answered %02x", what, status));
+        closed_checked = 1'b1;
+        reading        = 1'b1;
+      end
+      send_top(CMD_FETCH, 8'h00, $urandom(), fetch_id);
+    end
+
+    if (kind == 2 && early) begin
+      if (int'(ready_edge) - status_edge > wait_window) wait_window = int'(ready_edge) - status_edge;
+    end
+
+    // The gain ends at its reset value for the next segment, which a late
+    // second write would change
+    if (request == 2) write_value(0, A_LOOP_KP, 32'h0100, what);
+    expect_value(0, A_LOOP_KP, 32'h0100, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets: core reset during a READ of ESTIMATE
   // ---------------------------------------------------------------------------
 
@@ -1278,8 +1471,13 @@ module phlox_tb;
       join
       fetch_after(0, value, 1'b0, $sformatf("core reset %0d cycles into a READ of ESTIMATE %02x", round, user));
       wait_core_ready();
+      for (int kind = 1; kind <= 3; kind++) reset_in_wait(kind, round, (round + kind) % 3);
       round++;
     end
+
+    $display("estimate wait: %0d ring cycles swept, bin_ready up to %0d edges after the READ's status byte, %0d BUSY retries",
+             round, wait_window, wait_busy);
+    if (round < wait_window + 8) fail($sformatf("estimate wait: %0d ring cycles swept, the wait lasts %0d", round, wait_window));
   endtask
 
   task automatic run_resets();
