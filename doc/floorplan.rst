@@ -323,3 +323,91 @@ the abstract
 The check does not trace scan chains, and it judges placement only. The
 routing layers are read from the settings and from the signal wires present,
 so before routing only the settings and the stored layer range are judged.
+
+8. Antenna diodes across macro edges
+====================================
+
+The top reads each SRAM and partition as its LEF abstract. OpenROAD's
+antenna checker takes a macro pin's ``OXIDE1`` gate area and its diffusion
+area, but none of the metal inside the macro (``ANTENNAPARTIALMETALAREA``),
+and it joins a macro output's diffusion to the net at the pin. The strict
+antenna check of the flat GDS (``doc/checks.rst``, section 8) counts the
+metal inside the macro, and joins a partition's output buffer only on the
+highest layer of the partition's own route to the pin. Between the two a
+net can pass the top's check and fail the strict one, as three nets of R14
+did. The table below gives, for each, the ratio that the strict check read
+and the part that OpenROAD leaves out.
+
+============================== =============== ======== ==========================================
+Gate (R14)                     Gate area (um2) Strict   Left out by OpenROAD
+============================== =============== ======== ==========================================
+SRAM ``A_ADDR[1]`` of          0.2009          219.9    SRAM Metal2 behind the pin (7.774 um2,
+``u_estimate_ram``                             (Metal3) 38.7); the top's route reached its
+                                                        driver over Metal4
+``_19469_`` B on a             0.2418          206.6    The partition's buffer reaches its Metal4
+``u_part2`` output                             (Metal4) pin over Metal5, so no diffusion joins
+                                                        below Metal5; partition Metal4 on the pin
+                                                        (8.10 um2, 33.5)
+``u_part3`` ``scan_in[4]``     0.1807          228.6    Partition Metal2 to Metal4 behind the pin
+(its input buffer)                             (Metal4) (7.82 um2, 43.3); the top's route reached
+                                                        its driver over Metal5
+============================== =============== ======== ==========================================
+
+8.1 Rule
+--------
+
+The top's stage ``5_5_antenna`` (``flow/phlox_top/antenna.tcl``) judges
+every gate on a net that has a pin on an SRAM or a partition, that is every
+top cell input and every macro input with a gate area. For each it estimates
+the strict ratio as
+
+    R = C + (M_in + M_out) / A
+
+where C is OpenROAD's cumulative metal ratio of the routed top
+(``check_antennas -net -verbose``) on the last metal layer below the first
+one that joins a diffusion to the gate, A is the pin's gate area, M_in is
+the metal inside the macro behind a gate's pin below that layer (SRAM LEF,
+partition LEF from ``flow/lef_antenna.py``), and M_out is the metal of a
+macro output from its pin layer up to below that layer. OpenROAD's required
+ratio rises above 200 exactly on the layer where 0.16 um2 or more of
+diffusion joins (the kit's diode size). A macro output's diffusion is taken
+as joined no lower than the highest layer of its own route (pin and partial
+metal layers). Where a net also carries a diffusion of the top's own, a
+second report with the macro's pin taken off the net tells which joins
+first.
+
+A gate with R of 180 or more gets an ``sg13g2_antennanp`` beside its pin,
+just outside the macro edge for a macro pin. The stage routes again, judges
+every gate once more after each routing round, and stops with an error if
+one stays at 180 or more, or if a report line, a pin's figures or a routed
+net that the rule needs is missing. On R16's routed top the rule selected
+14 of 1,928 gates, R14's three among them, and the strict check of the
+rebuilt flat GDS passed (R17a, ``runs/r17_antenna_rule.rst``).
+
+8.2 Margin
+----------
+
+The threshold of 180 is the Ant.b limit of 200 less 10%. The following
+table lists what the estimate leaves out, in ratio points.
+
+============================================== ==========================
+Item                                           Ratio points
+============================================== ==========================
+Estimate against the strict check, R14's three -1.3 (SRAM), -0.7
+nets (R17a)                                    (``scan_in[4]``), +0.1
+                                               (``_19469_``)
+Metal1 of a top cell's input pin, which the    0.5 (``sg13g2_nand2_1``),
+strict check counts and OpenROAD leaves out    5.3 at most of the cells
+                                               the flow may use
+                                               (``sg13g2_sdfbbp_1``
+                                               ``SET_B``)
+Sum                                            6.6
+============================================== ==========================
+
+The margin equals the ``-ratio_margin 10`` that the flow gives
+``repair_antennas``. The measured errors and the pin metal take about a
+third of it, and the rest covers wires that the stage's own routing rounds
+move between two judgements. The estimate overstates where a macro's metal on a
+layer joins the pin only through a higher layer, since it counts all of it.
+``_19458_`` B on a ``u_part2`` output read 213.7 on R14's routed top, where
+the strict check passed it.
