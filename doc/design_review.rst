@@ -107,3 +107,28 @@ S5    A core reset while the    medium   The core reply register has  Bench run 
       data corrupts it with a            a new READ; an aborted READ  ESTIMATE; FETCH never returns
       good status                        leaves the reply invalid     changed data with OK)
 ===== ========================= ======== ============================ ===========================
+
+3. Findings after RTL freeze
+============================
+
+The bench found the case below after RTL freeze. The RTL stays frozen, and
+the fix is an ECO patch in ``eco/`` that the build applies to a copy of
+``rtl/`` and that ``flow/phlox_top/function_eco.tcl`` makes on the routed
+top. Before the layout change, the changed design was worked through case by
+case against the specification, by reading the RTL and the documents
+without simulation (``eco/README.rst``, section 1.5).
+
+===== ========================= ======== ============================ ===========================
+Id    Failing case              Severity Fix                          Covered by
+===== ========================= ======== ============================ ===========================
+F1    A ring reset during the   high     An abandoned READ of         Bench run ``resets``
+      top node's READ of                 ESTIMATE is answered at once (``+reset=estimate``,
+      ESTIMATE after a core              and its response dropped,    a ring reset in each ring
+      reset leaves the core              so the core side closes the  cycle of the wait, then a
+      side waiting for the               access within five core      WRITE of LOOP_KP and a READ
+      initialization, and a              cycles. ECO patch in         of LOOP_KP 24 ring edges
+      WRITE in the next frame            ``eco/``, with the           after its status byte)
+      takes effect 36 ring               partition unchanged
+      cycles after its OK
+      against 12
+===== ========================= ======== ============================ ===========================

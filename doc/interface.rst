@@ -233,9 +233,11 @@ Code   Name         Meaning
 A FETCH returns data bytes of zero unless the status is OK. FETCH does not
 depend on the core and is answered while the core is in reset. A READ whose
 transfer is aborted by a core reset leaves the reply register invalid, so the
-following FETCH answers NO_DATA. A WRITE answered OK takes effect in the core
-within 12 ``ring_clk`` cycles, unless a core or ring reset comes first, in
-which case it takes effect completely or not at all.
+following FETCH answers NO_DATA. A ring reset also leaves it invalid, and the
+result of a READ that the ring reset cut is never returned. A WRITE answered
+OK takes effect in the core within 12 ``ring_clk`` cycles, unless a core or
+ring reset comes first, in which case it takes effect completely or not at
+all.
 
 5. Registers
 ============
@@ -279,8 +281,10 @@ Address Name             Type Reset   Description
 LOOP_KP and LOOP_KI accept any 16-bit value. Data bits 31:16 of a write to
 them must be zero, else the write is answered BAD. After a core reset
 ESTIMATE reads zero for every user. A READ of ESTIMATE is served in the
-first cycle in which the estimate memory is not written by a loop update, so
-it returns the value of that cycle.
+first cycle in which the estimate memory is not written by the
+initialization sweep or a loop update, so it returns the value of that cycle.
+After a core reset it can therefore stay open for up to 256 core cycles,
+during which FETCH answers BUSY.
 
 6. Requests that meet
 =====================
@@ -293,6 +297,14 @@ Requests                                    Outcome
 =========================================== =================================
 Ring WRITE while a transfer is open         BUSY, no effect
 Ring READ while a transfer is open          BUSY, no effect
+READ or WRITE after a ring reset that cut   Served as if no transfer were
+an open transfer                            open. A WRITE takes effect
+                                            within 12 ring cycles, and the
+                                            cut READ's result is dropped
+READ of ESTIMATE after a ring reset that    Waits only for the estimate
+cut a READ of ESTIMATE in its wait for      memory and returns the value for
+the estimate memory                         its own user. The cut READ never
+                                            delays it
 WRITE of DWELL_LEN or ACTIVE_USERS during   Takes effect after the open
 a burst                                     burst closes, before the next
                                             bin is taken, and clears every

@@ -352,8 +352,10 @@ alone              register's valid bit. The node drives an idle ring
                    the node ignores its input until it has seen
                    ``ring_in_frame`` low, so a frame already in progress is
                    dropped whole. The held handshake data is never cleared
-                   while a transfer is open, and the core side aborts on the
-                   synchronized ring-in-reset status. The core keeps running
+                   while a transfer is open. The core side marks an open
+                   transfer abandoned on the synchronized ring-in-reset
+                   status and closes it within nine core cycles of the
+                   reset's assertion (section 5.3). The core keeps running
 Both               Both of the above
 ================== ==========================================================
 
@@ -406,8 +408,9 @@ A transfer is a four-phase handshake:
 2. The core side sees the synchronized ``req`` rise, performs the write or
    the read into its reply register, and raises ``ack``. A READ of ESTIMATE
    waits for a free cycle of the estimate SRAM first. The core reply register
-   has no reset and loads only for a new READ, so it is stable while the ring
-   side captures it, even if the core is reset at that moment.
+   has no reset and loads for every READ, including an abandoned one, and it
+   is stable while the ring side captures it, even if the core is reset at
+   that moment.
 3. The ring side sees the synchronized ``ack``, captures the reply register
    for a READ, marks the reply valid, and lowers ``req``.
 4. The core side sees ``req`` low and lowers ``ack``. The transfer closes
@@ -416,10 +419,24 @@ A transfer is a four-phase handshake:
 If the core is reset during a transfer, ``ack`` is cleared, and the ring side
 closes the transfer when it sees the synchronized core-in-reset status,
 leaving the reply invalid. After the core leaves reset it acts only on a new
-rising edge of ``req``. If the ring side is reset during a transfer, ``req``
-falls, the held registers keep their values, and the core side completes or
-abandons the transfer on seeing ``req`` low and the synchronized
-ring-in-reset status. A write is performed once or not at all.
+rising edge of ``req``.
+
+If the ring side is reset during a transfer, ``req`` falls, the held
+registers keep their values, and the core side marks the transfer abandoned
+when it sees the synchronized ring-in-reset status. A write that the core
+side has already taken is still performed, and one that it has not taken is
+never performed, so a write is performed once or not at all. The response of
+an abandoned transfer raises no ``ack``, so the ring side never captures it.
+At the top node an abandoned READ of ESTIMATE does not wait for the
+estimate SRAM. It is answered at once with undefined data, and it never
+delays or changes the initialization sweep or a loop update. The core side
+therefore closes an abandoned transfer within five core cycles of marking
+it, at most nine core cycles (78 ns) after ``ring_rst_n`` falls, which is well
+inside the shortest ring reset of section 4.2. The first READ or WRITE after
+the ring reset is served as if no transfer had been open, and a new READ of
+ESTIMATE waits for the SRAM as usual and returns the value for its own user.
+The frozen RTL of release 1.1 and earlier lacks this, and the ECO patch in
+``eco/`` adds it (``doc/design_review.rst``, finding F1).
 
 6. Physical design
 ==================
@@ -487,7 +504,9 @@ the smallest square that holds the partition cluster leaves more free core
 than its own logic and SRAMs need, and no logic is added to close the gap.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-The ratio estimator is the only unit changed after the freeze. In R07
+The ratio estimator is the only unit changed in ``rtl/`` after the freeze.
+The ECO patch in ``eco/`` changes ``ring_node``, ``timing_loops`` and
+``phlox_top`` in the built top (section 5.3). In R07
 (``runs/r07_freeze_route.rst``) the top missed setup at the slow corner by
 0.407 ns on eight endpoints of its divider, where the negation of ``N`` and
 its compare with ``D`` shared the cycle of the divider load. The magnitude
