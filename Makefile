@@ -9,7 +9,7 @@ PART_MAKE = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_part/Makefi
 TOP_MAKE  = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_top/Makefile
 
 .PHONY: synth-part floorplan-part place-part ci-place-part clean-part synth-top place-top check-floorplan flat-timing sim scan-shift ci \
-        part top handoff signoff
+        part top eco handoff signoff
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -52,6 +52,10 @@ check-floorplan:
 top: part
 	$(TOP_MAKE) gds top_views
 
+# The routed top with the functional ECO of eco/, and the patched RTL copy
+eco: top
+	$(TOP_MAKE) eco
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -75,28 +79,32 @@ TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
                phlox_top.func.sdc phlox_top.shift.sdc \
                phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc phlox_top.reference.txt
 
-handoff: top
+# The hand-off is read from a build tree in which the top is the one with the
+# functional ECO of eco/
+ECO_TREE = $(BUILD_ROOT)/eco_tree
+
+handoff: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/phlox_part $(HANDOFF)/phlox_top
 	for level in phlox_part phlox_top; do \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_func_*.lib \
-	     build/$$level/views/$${level}_shift_*.lib $(HANDOFF)/$$level/ && \
+	  cp $(ECO_TREE)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(ECO_TREE)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(ECO_TREE)/$$level/views/$$level.lef $(ECO_TREE)/$$level/views/$${level}_func_*.lib \
+	     $(ECO_TREE)/$$level/views/$${level}_shift_*.lib $(HANDOFF)/$$level/ && \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  for pair in $(CORNER_NAMES); do \
-	    cp build/$$level/extract/6_final/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
+	    cp $(ECO_TREE)/$$level/extract/6_final/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/$${level}_$${pair%%:*}.spef || exit 1; \
 	  done; \
 	done
 	for level in phlox_part phlox_top; do \
 	  for mode in func shift; do \
-	    HANDOFF_LEVEL=$$level HANDOFF_BUILD=$(BUILD_ROOT)/$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level \
+	    HANDOFF_LEVEL=$$level HANDOFF_BUILD=$(ECO_TREE)/$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level \
 	      PHLOX_ROOT=$(PHLOX_ROOT) $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$$level.$$mode.sdc.log 2>&1 \
 	      || { tail -n 20 $(HANDOFF)/$$level.$$mode.sdc.log; exit 1; }; \
 	  done; \
 	done
-	scripts/check_reference.sh --build $(BUILD_ROOT) --handoff $(HANDOFF)
-	cp build/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
+	scripts/check_reference.sh --build $(ECO_TREE) --handoff $(HANDOFF)
+	cp $(ECO_TREE)/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
 	cp flow/sdc/phlox_part.v1.func.sdc flow/sdc/phlox_part.v1.shift.sdc flow/sdc/phlox_part.v1.budgets.toml \
 	   $(HANDOFF)/phlox_part/
 	sed -n '/^# Partition port budgets, version 2/,/^# Coverage exclusions/p' signoff/phlox_part.toml \

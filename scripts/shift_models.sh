@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # shift_models.sh
-# Shift-mode timing models against the netlists
+# Timing models against their netlists
 # =============================================================================
 
 set -uo pipefail

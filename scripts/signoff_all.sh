@@ -31,30 +31,56 @@ step() {
 # OPEN also exits 0, so only a last line of SIGNOFF PASS counts
 signoff_level() {
   local output status
-  output=$(signoff run "signoff/$1.toml" 2>&1)
+  output=$(signoff run "signoff/$1.toml" -j 7 2>&1)
   status=$?
   echo "$output"
   [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -q "SIGNOFF PASS"
 }
 
+# The frozen RTL fails the bench run that the ECO of eco/ fixes, so its two
+# configurations end OPEN on the rows of signoff/pending
+signoff_frozen() {
+  local output status
+  output=$(signoff run "signoff/$1.toml" -j 7 2>&1)
+  status=$?
+  echo "$output"
+  [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -Eq "SIGNOFF (PASS|OPEN)"
+}
+
+# Two sign-off runs side by side. The first one's verdict line waits in a
+# file, since its step runs in a subshell.
+step_pair() {
+  local line=build/signoff/logs/$1.line
+  step "$1" $2 "$1" > "$line" &
+  local first=$!
+  step "$3" $4 "$3"
+  wait $first
+  cat "$line"
+  grep -q '^PASS' "$line" || failures+=("$1")
+}
+
 # The strict antenna check of the flat top GDS takes over half an hour on
-# four threads, so it runs beside the sign-off runs and is collected last
+# four threads, so it runs beside the sign-off runs and is collected last.
+# It reads the released top, the one with the ECO.
 antenna_log=build/signoff/logs/antenna-strict.run.log
-python3 scripts/antenna_strict.py --gds build/phlox_top/6_final_flat.gds --top phlox_top \
+python3 scripts/antenna_strict.py --gds build/phlox_top_eco/6_final_flat.gds --top phlox_top \
   --work build/signoff/antenna_strict --threads 4 > "$antenna_log" 2>&1 &
 antenna_pid=$!
 
-# The partition first, since the top's levels check reads its report
-step phlox_part     signoff_level phlox_part
-step phlox_top      signoff_level phlox_top
+# Each partition run before the top that reads its report
+step_pair phlox_part      signoff_frozen phlox_part_eco signoff_level
+step_pair phlox_top       signoff_frozen phlox_top_eco  signoff_level
 
-# Own checks of what the command does not measure
-step scan-shift     scripts/scan_shift.sh
-step reset-sim      scripts/reset_sim.sh
-step reset-final    scripts/reset_sim.sh --final
+# Own checks of what the command does not measure, on the released top
+eco_top=build/phlox_top_eco
+step scan-shift     scripts/scan_shift.sh --top-netlist $eco_top/6_final.v
+step reset-sim      scripts/reset_sim.sh --rtl $eco_top/rtl
+step reset-final    scripts/reset_sim.sh --final --top-netlist $eco_top/6_final.v
 step bin-latency    python3 scripts/bin_latency.py
-step flat-timing    scripts/flat_timing.sh --run "$RUN"
-step floorplan      make --no-print-directory check-floorplan TOP_CHECK_STAGE=6_final \
+step models-func    scripts/shift_models.sh --mode func build/eco_tree
+step models-shift   scripts/shift_models.sh --mode shift build/eco_tree
+step flat-timing    scripts/flat_timing.sh --top-dir build/signoff/phlox_top_eco --run "$RUN"
+step floorplan      make --no-print-directory -f flow/phlox_top/Makefile eco_check \
                      PART_PLACED=build/phlox_part/6_final.odb TOP_CHECK_LEF=build/handoff/phlox_top/phlox_top.lef
 
 # The step's time is the wait for it

@@ -160,7 +160,8 @@ $(TOP_BUILD)/5_4_eco.sum: $(TOP_BUILD)/5_3_eco.odb $(EXTRACT)/5_3_eco/parasitics
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_4_eco.sum
 	$(call eco_round,5_3_eco,5_4_eco)
 
-# Diodes on the nets that the strict antenna check of the flat GDS marked
+# Diodes on nets across macro edges near the strict antenna limit, judged
+# with the partition LEF's antenna figures
 $(TOP_BUILD)/5_5_antenna.sum: $(TOP_BUILD)/5_4_eco.odb $(FLOW_DIR)/antenna.tcl $(STAGE_TCL) FORCE
 	$(update_stamp)
 
@@ -273,6 +274,134 @@ check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb $(TOP_CHECK_LEF)
 	  --top-db $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb --top-config $(FLOW_DIR)/config.mk \
 	  --part-db $(PART_PLACED) --part-config $(PHLOX_ROOT)/flow/phlox_part/config.mk \
 	  --top-lef $(TOP_CHECK_LEF)
+
+# -----------------------------------------------------------------------------
+# Functional ECO
+# -----------------------------------------------------------------------------
+
+# The RTL stays frozen. The patches of eco/ are applied to a copy, which is
+# synthesized for sign-off's equivalence check, and flow/phlox_top/function_eco.tcl
+# makes the same change on the routed top. The ECO's database and views live
+# in a build folder of their own, beside the unpatched top.
+ECO_BUILD   = $(BUILD_ROOT)/phlox_top_eco
+ECO_RTL     = $(ECO_BUILD)/rtl
+ECO_VIEWS   = $(ECO_BUILD)/views
+ECO_EXTRACT = $(ECO_BUILD)/extract
+ECO_LOGS    = $(ECO_BUILD)/logs
+ECO_PATCHES = $(sort $(wildcard $(PHLOX_ROOT)/eco/*.patch))
+ECO_MODELS  = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO_VIEWS)/phlox_top_$(mode)_$(corner).lib))
+ECO_RAW_MODELS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO_VIEWS)/raw/phlox_top_$(mode)_$(corner).lib))
+
+# Extraction and the final report of the ECO's database, called with its folder
+eco_parasitics:
+	$(call parasitics_stage,phlox_top_eco,6_final)
+	$(call final_report,6_final)
+
+# The synthesis of the patched copy runs this file again with the ECO's folder
+ifneq ($(TOP_BUILD),$(ECO_BUILD))
+
+# The sign-off tools read the patched copy through its own design file
+$(ECO_BUILD)/rtl.sum: $(wildcard $(PHLOX_ROOT)/rtl/*.sv) $(PHLOX_ROOT)/design.json $(PHLOX_ROOT)/designs/phlox_part.json \
+                      $(ECO_PATCHES) FORCE
+	$(update_stamp)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.sum
+	rm -rf $(ECO_BUILD)/copy
+	mkdir -p $(ECO_BUILD)/copy
+	cp -r $(PHLOX_ROOT)/rtl $(ECO_BUILD)/copy/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/copy < $$patch || exit 1; done
+	rm -rf $(ECO_RTL)
+	mv $(ECO_BUILD)/copy/rtl $(ECO_RTL)
+	rm -rf $(ECO_BUILD)/copy
+	sed 's|"rtl/|"$(patsubst $(PHLOX_ROOT)/%,%,$(ECO_RTL))/|' $(PHLOX_ROOT)/designs/phlox_part.json \
+	  > $(ECO_BUILD)/phlox_part.json
+	sed 's|"rtl/|"$(patsubst $(PHLOX_ROOT)/%,%,$(ECO_RTL))/|' $(PHLOX_ROOT)/design.json > $@
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile synth TOP_BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_RTL)
+
+$(ECO_BUILD)/6_1_function.sum: $(TOP_BUILD)/6_final.odb $(FLOW_DIR)/function_eco.tcl $(STAGE_TCL) FORCE
+	$(update_stamp)
+
+$(ECO_BUILD)/6_1_function.odb: $(ECO_BUILD)/6_1_function.sum
+	mkdir -p $(ECO_LOGS)
+	ECO_BASE=$(TOP_BUILD) TOP_BUILD=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW_DIR)/function_eco.tcl \
+	  > $(ECO_LOGS)/6_1_function.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_1_function.log; exit 1; }
+
+$(ECO_BUILD)/6_final.sum: $(ECO_BUILD)/6_1_function.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl FORCE
+	$(update_stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
+	mkdir -p $(ECO_LOGS)
+	TOP_BUILD=$(ECO_BUILD) FINAL_FROM=6_1_function.odb $(OPENROAD) $(FLOW_DIR)/final.tcl \
+	  > $(ECO_LOGS)/6_final.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final.log; exit 1; }
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile eco_parasitics TOP_BUILD=$(ECO_BUILD)
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_EXTRACT)/6_final/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(PHLOX_ROOT)/flow/stream_gds.sh
+	GDS_ALLOW_EMPTY=phlox_part $(PHLOX_ROOT)/flow/stream_gds.sh phlox_top $(ECO_BUILD)/6_final.def $@ \
+	  "$(STDCELL_LEF) $(SRAM_LEFS) $(PART_VIEWS)/phlox_part.lef" "$(STDCELL_GDS) $(SRAM_GDS)" \
+	  > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
+
+$(ECO_BUILD)/6_final_flat.gds: $(ECO_BUILD)/6_final.odb $(PART_BUILD)/6_final.gds $(PHLOX_ROOT)/flow/stream_gds.sh
+	$(PHLOX_ROOT)/flow/stream_gds.sh phlox_top $(ECO_BUILD)/6_final.def $@ \
+	  "$(STDCELL_LEF) $(SRAM_LEFS) $(PART_VIEWS)/phlox_part.lef" \
+	  "$(STDCELL_GDS) $(SRAM_GDS) $(PART_BUILD)/6_final.gds" \
+	  > $(ECO_LOGS)/gds_flat.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds_flat.log; exit 1; }
+
+# The ECO's views, written and corrected as the top's are. The correction
+# reads a build tree in which the top is the ECO's.
+ECO_TREE = $(BUILD_ROOT)/eco_tree
+
+$(ECO_VIEWS)/raw/phlox_top_shift_fast.lib: $(ECO_BUILD)/6_final.odb $(FLOW_DIR)/views.tcl $(SDC_FILE) \
+                                           $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc $(PART_MODELS)
+	for session in func:slow func:typ func:fast shift:slow shift:typ shift:fast; do \
+	  mode=$${session%%:*}; corner=$${session#*:}; \
+	  TOP_BUILD=$(ECO_BUILD) TOP_VIEWS=$(ECO_VIEWS) CORNER=$$corner MODE=$$mode \
+	    TOP_SDC=$(PHLOX_ROOT)/flow/sdc/phlox_top.$$mode.sdc $(OPENROAD) $(FLOW_DIR)/views.tcl \
+	    > $(ECO_LOGS)/views_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(ECO_LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	done
+
+$(ECO_VIEWS)/phlox_top.abstract.lef $(filter-out %_shift_fast.lib,$(ECO_RAW_MODELS)): $(ECO_VIEWS)/raw/phlox_top_shift_fast.lib
+
+$(ECO_VIEWS)/phlox_top.lef: $(ECO_VIEWS)/phlox_top.abstract.lef $(ECO_BUILD)/6_final.odb $(PART_VIEWS)/phlox_part.lef \
+                            $(PHLOX_ROOT)/flow/lef_antenna.py $(PHLOX_ROOT)/flow/lef_keepout.py
+	openroad -python -exit -no_init $(PHLOX_ROOT)/flow/lef_antenna.py --db $(ECO_BUILD)/6_final.odb \
+	  --lef $< $(foreach lef,$(SRAM_LEFS) $(PART_VIEWS)/phlox_part.lef,--macro-lef $(lef)) \
+	  --out $(ECO_VIEWS)/phlox_top.antenna.lef \
+	  > $(ECO_LOGS)/views_antenna.log 2>&1 || { tail -n 20 $(ECO_LOGS)/views_antenna.log; exit 1; }
+	python3 $(PHLOX_ROOT)/flow/lef_keepout.py $(ECO_VIEWS)/phlox_top.antenna.lef $@ --keepout-size $(KEEPOUT_SIZE)
+
+$(ECO_TREE)/phlox_top: $(ECO_BUILD)/6_final.odb
+	mkdir -p $(ECO_TREE)/signoff
+	ln -sfn ../phlox_part $(ECO_TREE)/phlox_part
+	ln -sfn ../phlox_top_eco $(ECO_TREE)/phlox_top
+	ln -sfn ../../signoff/phlox_part $(ECO_TREE)/signoff/phlox_part
+	ln -sfn ../../signoff/phlox_top_eco $(ECO_TREE)/signoff/phlox_top
+	touch -h $@
+
+$(ECO_VIEWS)/phlox_top_shift_fast.lib: $(ECO_RAW_MODELS) $(ECO_VIEWS)/phlox_top.lef $(ECO_BUILD)/6_final.v $(ECO_TREE)/phlox_top \
+                                       $(PHLOX_ROOT)/flow/correct_models.sh $(PHLOX_ROOT)/scripts/shift_models.tcl
+	$(PHLOX_ROOT)/flow/correct_models.sh phlox_top $(ECO_VIEWS) $(ECO_TREE) > $(ECO_LOGS)/views_correct.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/views_correct.log; exit 1; }
+
+$(filter-out %_shift_fast.lib,$(ECO_MODELS)): $(ECO_VIEWS)/phlox_top_shift_fast.lib
+
+eco_rtl:   $(ECO_BUILD)/design.json
+eco_synth: $(ECO_BUILD)/1_synth.v
+eco:       $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final_flat.gds $(ECO_VIEWS)/phlox_top.lef $(ECO_MODELS) $(ECO_BUILD)/1_synth.v
+
+# The floorplan check of the ECO's routed top and its handed-off LEF
+eco_check: $(ECO_BUILD)/6_final.odb
+	openroad -python -exit $(PHLOX_ROOT)/scripts/check_floorplan.py \
+	  --top-db $(ECO_BUILD)/6_final.odb --top-config $(FLOW_DIR)/config.mk \
+	  --part-db $(PART_PLACED) --part-config $(PHLOX_ROOT)/flow/phlox_part/config.mk \
+	  --top-lef $(TOP_CHECK_LEF)
+
+endif
+
+.PHONY: eco eco_rtl eco_synth eco_parasitics eco_check
 
 clean:
 	rm -rf $(TOP_BUILD)

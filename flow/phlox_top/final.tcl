@@ -4,7 +4,12 @@
 # =============================================================================
 
 source [file dirname [info script]]/load.tcl
-load_stage_corners 5_5_antenna.odb
+# The functional ECO's own final stage starts from its netlist change
+if {[info exists ::env(FINAL_FROM)]} {
+  load_stage_corners $::env(FINAL_FROM)
+} else {
+  load_stage_corners 5_5_antenna.odb
+}
 
 # Extraction drops the router's patches, so sign-off's extraction of the
 # final database runs in a session of its own after this one
