@@ -17,7 +17,7 @@ sign-off of the top does not do (section 4). The scan shift simulation
 passes a pattern through every scan chain of both levels on the gate-level
 netlists (section 6). Two more judge hand-off views that the sign-off
 command does not read: the reference registers of the resolved constraints
-and the shift-mode timing models (section 7). The strict antenna check
+and the timing models of both modes (section 7). The strict antenna check
 reads the flat GDS across the partitions' edges, which the sign-off
 command's antenna check sees only through the abstract (section 8). Each
 check is one command,
@@ -39,7 +39,8 @@ Scan shift                   ``make scan-shift``                about 130 s
                                                                 levels
 Reference registers          ``scripts/check_reference.sh``,    about 30 s
                              run by ``make handoff``
-Shift models                 ``scripts/shift_models.sh``        about 30 s
+Timing models                ``scripts/shift_models.sh``        about 3 min
+                             per mode, run by ``make signoff``
 Strict antenna check         ``scripts/antenna_strict.py``,     see section 8
                              run by ``make signoff``
 ============================ ================================== ===========
@@ -854,47 +855,51 @@ H4    The typical SPEF file removed                FAIL, missing file, typ rows
 H5    ``make handoff`` on R09 and R13              PASS, 24 rows within 3.19 ps
 ===== ============================================ ==============================
 
-7.2 Shift models
-----------------
+7.2 Timing models
+-----------------
 
-``scripts/shift_models.sh`` times each level in ``shift`` mode (or, with
-``--mode func``, in ``func`` mode at every data port) at each corner on its netlist with sign-off's SPEF, and on a wrapper around the
-level's shift model with the same SDC. Per clock it compares the worst
-``scan_in`` setup and hold slack and the ``scan_out`` arrivals and slacks,
-after taking the reference register's clock arrival off the wrapper's
-figures. It fails on a missing figure or port, a failed session, a model
-whose library name is not that of its mode and corner, or a difference
-above 5 ps. The runs below show it on good and bad input.
+``scripts/shift_models.sh`` times each level in one mode (``--mode func`` or
+``--mode shift``) at each corner twice: on its netlist with sign-off's SPEF,
+and on a wrapper around the level's handed-off model with the same SDC. For
+every data port, clock and data edge it takes a time at the port itself: at
+an input the latest required time for setup and the earliest for hold, at
+an output the latest and earliest arrival. The figures need no clock
+arrival of the other session, so a port whose delay is referred to the
+clock source compares as one referred to the reference register. The
+excess is the slack that the model reads beyond the netlist. The script
+fails where an excess lies above 0 at an input or 0.5 ps at an output
+(``doc/integration.rst``, section 8.4), or below -20 ps, and on a port,
+clock or edge timed in one session only, a failed session, or a model whose
+library name is not that of its mode and corner. ``make signoff`` runs both
+modes. The same sessions feed ``flow/correct_models.sh``, which writes the
+handed-off models from the raw ones. The runs below show the script on good
+and bad input.
 
 ===== ============================================ ==============================
 Run   Command and input                            Result
 ===== ============================================ ==============================
-M1    R09 and R11 models                           FAIL, 24 input figures miss by
-                                                   16 to 121 ps, outputs within
-                                                   0.8 ps
-M2    As M1 with the derates unset in both         PASS, 72 figures within 0.8 ps
-      sessions
-M3    Fast partition model under the slow name     FAIL, outputs off by 0.57 to
-                                                   1.47 ns
-M4    ``func`` model under the ``shift`` name      FAIL, wrong library name
-M5    ``scan_in[3]`` arcs removed from the model   FAIL, port count 5 of 4
-M6    Partition SPEF given to the top              FAIL, drivers not annotated
-M7    R09 and R13 models                           FAIL, 24 input figures miss by
-                                                   16 to 120 ps, outputs within
-                                                   0.6 ps
-M8    R14 models, ``--mode func`` and then         FAIL both: ``shift`` as M7;
-      ``--mode shift``                             ``func`` 24 input figures
-                                                   miss by -272 to +383 ps,
-                                                   outputs within 1.2 ps
+M9    Models of release 1.1 (R16), ``--mode        FAIL both. Inputs read 14 to
+      func`` and ``--mode shift``                  160 ps more slack than the
+                                                   netlists, and the reset
+                                                   inputs up to 1.45 ns
+                                                   (partition) and 2.34 ns (top).
+                                                   Outputs within 1.8 ps
+M10   R16's raw partition ``func`` slow model      PASS, inputs -1.0 ps, outputs
+      through the correction, against R16's        within 0.1 ps
+      netlist
+M11   Models of R17, both modes                    see ``runs/r17_models_eco.rst``
+M12   R17's partition ``func`` slow model with     FAIL, ``bin_i[3]`` rise
+      the hold value of ``bin_i[3]`` lowered by    +4.0 ps
+      5 ps
+M13   The same with the setup value of             FAIL, ``rec_ready`` rise
+      ``rec_ready`` raised by 25 ps                -26.0 ps
 ===== ============================================ ==============================
 
-The input misses of M1 and M7 are the derates that ``write_timing_model``
-leaves out of input checks (``doc/integration.rst``, section 8.4). They stay
-in as a listed miss, and the script is not part of ``make signoff``. A
-``func`` model relabelled as ``shift`` passes the figures, since the two
-modes differ by at most 0.06 ps at the scan pins, so only the library name
-tells them apart.
-
+An earlier version compared the worst figure per clock after taking the
+reference register's clock arrival off the netlist's figures (runs M1 to M8
+of release 1.1, ``doc/release_notes.rst``). It hid the reset inputs' excess
+behind the offset and took the offset off the top's reset inputs, whose
+delay is referred to the clock source, which gave the -272 ps of M8.
 
 8. Strict antenna check
 =======================

@@ -796,28 +796,44 @@ with the source latency at 0. The files are named
 partition's model of the same mode. Sign-off reads the partition's ``func``
 models in both modes.
 
-``write_timing_model`` leaves the SDC's 5% early and late derates out of the
-setup and hold arcs that it writes at the inputs, while the clock-to-output
-arcs keep them. ``scripts/shift_models.sh`` times each level in ``shift``
-mode twice, on its netlist with sign-off's SPEF and on a wrapper around its
-shift model, and compares the worst ``scan_in`` setup and hold slack and the
-``scan_out`` arrivals at each corner. The outputs agree within 1 ps. Every
-input figure of the model reads more slack than the netlist, by 16 to 106 ps
-at the partition and 31 to 120 ps at the top (R09, R13). With the derates
-unset in both sessions all figures agreed within 0.8 ps (R09, R11). The
-``func`` models, written in the same way and compared by
-``scripts/shift_models.sh --mode func`` at every data port, agree within
-1.2 ps at the outputs. Their ``clk`` input errors are of the same kind (up
-to 106 ps of setup and 73 ps of hold slack too many at the partition, 216
-and 118 ps at the top), but at the ``ring_clk`` inputs the partition's model
-reads up to 383 ps more setup slack than its netlist and the top's up to
-272 ps less (R14, ``runs/r14_release.rst``, section 3). The
-partition's figure equals the ``ring_clk`` latency that the comparison
-takes off the reset ports' ``set_max_delay -ignore_clock_latency`` paths,
-so it is most likely the comparison's error; the top's cause was not found. The netlists' own ``ring_clk`` input slack is 7.2 ns or more
-for setup and 0.16 ns or more for hold at the block's constraints. A chip that times
-the block on its models must leave that margin at the inputs, or time the
-netlists as ``scripts/flat_timing.sh`` does for the top.
+``write_timing_model`` gets two things wrong at the inputs, so its raw
+output is not handed off.
+
+- It sets the SDC's 5% early and late derates aside while it times the
+  setup and hold arcs of the inputs. Every input check of a raw model read
+  15 to 160 ps more slack than the netlist (R16).
+- It subtracts the capture clock's latency from every setup arc, also where
+  a ``set_max_delay -ignore_clock_latency`` bounds the path. The reset
+  inputs are bounded that way (``doc/constraints.rst``), so their raw arcs
+  read the whole clock latency of the reset synchronizers as extra slack:
+  1.31 ns at the partition's ``rst_n`` and 0.38 ns at its ``ring_rst_n``,
+  1.62 ns and 0.68 ns at the top's (R16, slow corner).
+
+``flow/correct_models.sh`` therefore times each level's netlist with
+sign-off's SPEF and the raw model in a wrapper, both under the same SDC, and
+compares them per port, clock and data edge (``scripts/shift_models.tcl``).
+It moves each setup and hold value by the slack that the raw model read
+beyond the netlist plus 1 ps, and writes the handed-off model with a first
+line that names its generator. A clock-to-output table serves both the
+latest and the earliest arrival, and both came out early by the same 0.1 to
+1.8 ps, so each output table is raised by half the difference of the two.
+The partition's models are corrected before the top reads them, so the
+top's flow, hold repair and sign-off see the corrected partition.
+
+``scripts/shift_models.sh`` repeats that comparison on the handed-off
+models of both levels, both modes and three corners, and fails where a model
+reads more slack than its netlist at any port or more than 20 ps less
+(0.5 ps more is allowed at the outputs, for the single table). It is a step
+of ``make signoff``. Its results before and after the correction are in
+``doc/checks.rst``, section 7.2.
+
+The earlier comparison, which took the worst figure per clock and the
+reference register's clock arrival off the netlist's figures, reported
++383 ps at the partition's ``ring_clk`` inputs and -272 ps at the top's
+(R14). The first is the raw model's latency credit at ``ring_rst_n``. The
+second is an error of that comparison: the top refers its reset inputs to
+the clock source, not to the reference register, so taking the reference
+register's 0.95 ns off their figures hid the model's own +0.68 ns there.
 
 The partition's model carries the setup and hold checks of its own paths
 at its pins, but not its port budgets. The top's hold repair sees the

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. release_notes.rst
+.. Releases of Phlox-FHS and their changes
+.. ============================================================================
+
+=========================
+Phlox-FHS release notes
+=========================
+
+A release of Phlox-FHS is one commit of this repository. Its release run
+clones that commit, begins with an empty ``build/`` and runs ``make
+signoff``, and ``signoff run --release`` then judges the same build at both
+levels. Each release below was declared on SIGNOFF PASS at ``phlox_part``
+and ``phlox_top`` in both steps.
+
+The table below lists the releases.
+
+======= ======== =========== ==========================
+Release Commit   Release run Record
+======= ======== =========== ==========================
+1.1     336f88c  R16         ``runs/r16_release.rst``
+1.0     4454371  R12         ``runs/r12_release.rst``
+======= ======== =========== ==========================
+
+1. Release 1.1
+==============
+
+Release 1.1 is commit 336f88c. The release run R16 cloned that commit,
+began with an empty ``build/`` and ran ``make signoff RUN=R16``. It rebuilt
+both levels to GDS with their ECO rounds and every hand-off view, gave
+SIGNOFF PASS at ``phlox_part`` (30 checks) and at ``phlox_top`` (31
+checks), and passed the scan shift, reset, bin latency, flat timing,
+floorplan and strict antenna checks. ``signoff run --release`` on its build
+gave SIGNOFF PASS at both levels (30 and 31 checks).
+
+1.1 Changes from release 1.0
+----------------------------
+
+Release 1.1 changes the hand-off views and, where the views changed what
+the top must do, the top's layout. The RTL and the partition's layout are
+those of release 1.0. The blanket boundary diodes of release 1.0 were
+removed once the partition's abstract carried its antenna figures, so that
+the top's antenna check judges the boundary nets itself
+(``runs/r13_antenna_views.rst``).
+
+An earlier candidate, commit 5c90cc0 (release run R14,
+``runs/r14_release.rst``), passed sign-off but failed the strict antenna
+check of the flat top GDS on three nets behind macro and partition pins,
+where the top's own antenna check reads only the abstract's figures.
+Release 1.1 adds the top's stage ``5_5_antenna``, which puts a diode on
+each of them (``runs/r15_strict_antenna_eco.rst``).
+
+The table below gives the items that moved. Release 1.0 figures are from
+runs R09 and R11, release 1.1 figures from run R16.
+
+=============================== ========================= =========================
+Item                            Release 1.0               Release 1.1
+=============================== ========================= =========================
+Keep-out in the top LEF         obstructed on Metal1 to   open on every layer,
+                                TopMetal2                 outline as ``OVERLAP``
+Antenna figures in both LEFs    none                      gate, diffusion, partial
+                                                          metal and cut areas
+Timing models                   ``func``, three corners   ``func`` and ``shift``,
+                                                          three corners each
+Reference register residual     up to 26 ps               up to 3.19 ps
+(resolved SDC)
+Top antenna diodes              1,261 (1,200 at the       72 (69 by
+                                partition boundary)       ``repair_antennas``, 3
+                                                          by ``5_5_antenna``)
+Top antenna diode area (um2)    6,863.9                   391.9
+Strict antenna check, flat top  not run                   PASS, 0 markers
+GDS
+Top setup slack, sign-off (ns)  +0.362                    +0.160
+Top hold slack, sign-off (ns)   +0.053                    +0.050
+Least budget slack, flat        +0.518 setup, +0.070 hold +0.453 setup, +0.060 hold
+timing (ns)
+Top cell area (um2)             380,393                   373,908
+Top utilization                 40.2%                     39.7%
+Top power (mW)                  94.739                    94.744
+Top static IR drop, VSS         0.147%                    0.143%
+=============================== ========================= =========================
+
+The top's static IR drop on VDD (0.176% in R12 and R16) and every partition
+figure are those of release 1.0.
+
+1.2 Commits after the release
+-----------------------------
+
+The commits that followed 336f88c up to 30fe220 change only the run
+records, the documents, the utilization row of ``signoff/pending`` and a
+script that no build step runs (``scripts/diode_count.py``). Commit 6f3e9c5
+is the first after the release to change the flow (the timing models that
+the views write), so a build of it is not release 1.1.
+
+1.3 Model comparison runs
+-------------------------
+
+The comparison of release 1.1 took the worst figure per clock and the
+reference register's clock arrival off the netlist's figures. It is
+replaced by the per-port comparison of ``doc/checks.rst``, section 7.2. Its
+description and runs, as recorded for release 1.1, follow.
+
+``scripts/shift_models.sh`` times each level in ``shift`` mode (or, with
+``--mode func``, in ``func`` mode at every data port) at each corner on its netlist with sign-off's SPEF, and on a wrapper around the
+level's shift model with the same SDC. Per clock it compares the worst
+``scan_in`` setup and hold slack and the ``scan_out`` arrivals and slacks,
+after taking the reference register's clock arrival off the wrapper's
+figures. It fails on a missing figure or port, a failed session, a model
+whose library name is not that of its mode and corner, or a difference
+above 5 ps. The runs below show it on good and bad input.
+
+===== ============================================ ==============================
+Run   Command and input                            Result
+===== ============================================ ==============================
+M1    R09 and R11 models                           FAIL, 24 input figures miss by
+                                                   16 to 121 ps, outputs within
+                                                   0.8 ps
+M2    As M1 with the derates unset in both         PASS, 72 figures within 0.8 ps
+      sessions
+M3    Fast partition model under the slow name     FAIL, outputs off by 0.57 to
+                                                   1.47 ns
+M4    ``func`` model under the ``shift`` name      FAIL, wrong library name
+M5    ``scan_in[3]`` arcs removed from the model   FAIL, port count 5 of 4
+M6    Partition SPEF given to the top              FAIL, drivers not annotated
+M7    R09 and R13 models                           FAIL, 24 input figures miss by
+                                                   16 to 120 ps, outputs within
+                                                   0.6 ps
+M8    R14 models, ``--mode func`` and then         FAIL both: ``shift`` as M7;
+      ``--mode shift``                             ``func`` 24 input figures
+                                                   miss by -272 to +383 ps,
+                                                   outputs within 1.2 ps
+===== ============================================ ==============================
+
+The input misses of M1 and M7 are the derates that ``write_timing_model``
+leaves out of input checks (``doc/integration.rst``, section 8.4). They stay
+in as a listed miss, and the script is not part of ``make signoff``. A
+``func`` model relabelled as ``shift`` passes the figures, since the two
+modes differ by at most 0.06 ps at the scan pins, so only the library name
+tells them apart.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit 4454371. The release run R12 cloned that commit,
+began with an empty ``build/`` and ran ``make signoff``. It rebuilt both
+levels to GDS with their ECO rounds, gave SIGNOFF PASS at ``phlox_part``
+(30 checks) and at ``phlox_top`` (31 checks), and passed the scan shift,
+reset, bin latency, flat timing and floorplan checks. Its netlists and the
+top's DEF were byte for byte those of runs R09 and R11, and it repeated
+their sign-off figures, except the partition's mutant score
+(``runs/r12_release.rst``, section 2).
+
+``signoff run --release`` on the build of R12 then gave SIGNOFF PASS at
+both levels (``phlox_part`` 30 checks, ``phlox_top`` 31 checks, the record
+check included). The design was signed off at release 1.0 with one listed
+miss, the top's utilization (40.2% against 52%, R11). The strict antenna
+check did not exist yet and never read the GDS of release 1.0.
