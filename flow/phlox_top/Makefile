@@ -356,6 +356,7 @@ ECO_TREE = $(BUILD_ROOT)/eco_tree
 
 $(ECO_VIEWS)/raw/phlox_top_shift_fast.lib: $(ECO_BUILD)/6_final.odb $(FLOW_DIR)/views.tcl $(SDC_FILE) \
                                            $(PHLOX_ROOT)/flow/sdc/phlox_top.shift.sdc $(PART_MODELS)
+	mkdir -p $(ECO_VIEWS) $(ECO_LOGS)
 	for session in func:slow func:typ func:fast shift:slow shift:typ shift:fast; do \
 	  mode=$${session%%:*}; corner=$${session#*:}; \
 	  TOP_BUILD=$(ECO_BUILD) TOP_VIEWS=$(ECO_VIEWS) CORNER=$$corner MODE=$$mode \
