@@ -959,3 +959,10 @@ The top's stage ``5_5_antenna`` (``flow/phlox_top/antenna.tcl``) then put an
 top with that stage added (R15, ``runs/r15_strict_antenna_eco.rst``) the
 check passed on the flat top GDS (0 markers, 33 minutes), and in the
 release run R16 it passed again (0 markers, 34 minutes, ``runs/r16_release.rst``).
+
+The stage now selects its gates by a rule instead of the three names
+(``doc/floorplan.rst``, section 8). On R16's routed top the rule selected
+14 gates, R14's three among them, and the check passed on the rebuilt flat
+GDS (R17a, 0 markers, 38 minutes, ``runs/r17_antenna_rule.rst``). On R17's
+routed top it selected 20, and the check of the ECO top's flat GDS is given
+in ``runs/r17_models_eco.rst``.

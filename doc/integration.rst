@@ -43,6 +43,16 @@ tables whose rows name R16 give R16's figures, and
 The other top rows name R13 and give R13's figures, which R16 was not
 compared with row by row.
 
+The main branch after release 1.1 changes what a chip team receives in
+three ways (``doc/release_notes.rst``, section 1). The timing models are
+aligned with their netlists at every port (section 8.4). The top's antenna
+stage selects its nets by a rule rather than by name (section 9). The top
+carries the functional ECO of ``eco/`` for the ring-reset fault of
+``doc/design_review.rst``, finding F1, and ``make handoff`` takes the top
+from the ECO's build. The development run R17 built these
+(``runs/r17_models_eco.rst``). Until a release run builds them, the tables
+of this document keep the figures of the runs that they name.
+
 Coordinates are in micrometres from the lower-left corner of the level's
 own die, in its own frame.
 
@@ -801,7 +811,7 @@ output is not handed off.
 
 - It sets the SDC's 5% early and late derates aside while it times the
   setup and hold arcs of the inputs. Every input check of a raw model read
-  15 to 160 ps more slack than the netlist (R16).
+  14 to 160 ps more slack than the netlist (R16).
 - It subtracts the capture clock's latency from every setup arc, also where
   a ``set_max_delay -ignore_clock_latency`` bounds the path. The reset
   inputs are bounded that way (``doc/constraints.rst``), so their raw arcs
@@ -911,9 +921,11 @@ The block leaves the following to the chip:
   them on partition nets, where R11 had 1,261. The project's strict check of
   the flat GDS then found three nets over the limit behind macro and
   partition pins (R14, ``runs/r14_release.rst`` section 4). The top's stage
-  ``5_5_antenna`` puts a diode beside each of their sink pins, and
-  ``repair_antennas`` two more on a net that the stage's routing moved: 72
-  diodes in R16, and the strict check passes on R16's flat GDS.
+  ``5_5_antenna`` now puts a diode beside every gate on a net with an SRAM
+  or partition pin whose estimated ratio, with the macro's own metal from
+  its LEF, reaches 180 (``doc/floorplan.rst``, section 8): 20 such diodes
+  and 78 in all in R17, and the strict check passes on the flat GDS of R17a
+  and of R17's ECO top.
 - Its own cells in the keep-out, their rows and their supply (section 1.3).
 - The supply from the chip grid to the top's TopMetal2 straps, and the drop
   in it (section 2.3).
@@ -939,15 +951,10 @@ Surviving mutants            Partition 26 of 30 and 20 of 20 (control draw)   R0
                              caught, survivors 7, 16, 17 and 22
 Surviving mutants            Top 28 of 30 and 19 of 20 (control draw)         R13
                              caught, survivors 15, 21 and 105
-Model input checks           The timing models' input setup and hold arcs     R13
-                             leave out the 5% derates and read up to 106 ps
-                             (partition) and 120 ps (top) more slack than
-                             the netlists at ``scan_in``
-``func`` model inputs        At ``ring_clk`` inputs the partition's ``func``  R14
-                             model reads up to 383 ps more setup slack than
-                             its netlist (most likely the comparison's
-                             error at the reset ports) and the top's up to
-                             272 ps less, cause not found
+Ring reset in the wait of    The frozen RTL delays the first WRITE after a    R17
+a READ of ESTIMATE           ring reset in that wait to 36 ring cycles
+                             against 12. Fixed by the ECO of ``eco/``; the
+                             frozen configurations end OPEN on it
 ============================ ================================================ ========
 
 The utilization is set by the partition cluster, the keep-out and the east

@@ -22,7 +22,41 @@ Release Commit   Release run Record
 1.0     4454371  R12         ``runs/r12_release.rst``
 ======= ======== =========== ==========================
 
-1. Release 1.1
+1. Toward release 1.2
+=====================
+
+The main branch after release 1.1 carries the changes below. Release 1.2 is
+not declared: it needs a release run from a clean checkout of the commit
+that carries them. The development run R17 (``runs/r17_models_eco.rst``)
+built them on R16's build, restarting each stage whose inputs changed.
+
+1.1 Changes from release 1.1
+----------------------------
+
+The table below lists the changes and the figures that moved in R17.
+
+============================= =========== ==========================================
+Change                        Commits     Effect (R17 against R16)
+============================= =========== ==========================================
+Estimate run of the bench     e1dc193     Plays each reset kind in each ring cycle of
+plays resets in the wait of a             the wait. Fails on the frozen RTL, listed
+READ of ESTIMATE                          in ``signoff/pending``
+ECO patch for the ring reset  de2275b,    One ``sg13g2_a21o_1`` on the routed top, no
+in the wait (finding F1)      ce3810b,    other cell moved. The patched RTL passes
+                              ef1c54d     every bench run
+Timing models aligned with    6f3e9c5     Input excess from up to +2.34 ns (reset
+their netlists                            inputs) and +160 ps (others) to -1 ps;
+                                          outputs within 0.1 ps
+Top rebuilt on the corrected  6f3e9c5     Top sign-off setup +0.130 ns (R16
+partition models                          +0.160), hold +0.052 ns (+0.050), power
+                                          94.84 mW (94.74)
+Antenna stage by a rule       50de8bf     20 strict diodes (R16 3), 78 diodes in
+                                          all, 424.6 um2 (72, 391.9 um2)
+CI in three lanes             b87c1fe     15 to 20 minutes against 35
+Model comparison per port     6f3e9c5     Part of ``make signoff`` in both modes
+============================= =========== ==========================================
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit 336f88c. The release run R16 cloned that commit,
@@ -33,7 +67,7 @@ checks), and passed the scan shift, reset, bin latency, flat timing,
 floorplan and strict antenna checks. ``signoff run --release`` on its build
 gave SIGNOFF PASS at both levels (30 and 31 checks).
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 Release 1.1 changes the hand-off views and, where the views changed what
@@ -83,7 +117,7 @@ Top static IR drop, VSS         0.147%                    0.143%
 The top's static IR drop on VDD (0.176% in R12 and R16) and every partition
 figure are those of release 1.0.
 
-1.2 Commits after the release
+2.2 Commits after the release
 -----------------------------
 
 The commits that followed 336f88c up to 30fe220 change only the run
@@ -92,7 +126,7 @@ script that no build step runs (``scripts/diode_count.py``). Commit 6f3e9c5
 is the first after the release to change the flow (the timing models that
 the views write), so a build of it is not release 1.1.
 
-1.3 Model comparison runs
+2.3 Model comparison runs
 -------------------------
 
 The comparison of release 1.1 took the worst figure per clock and the
@@ -138,7 +172,7 @@ in as a listed miss, and the script is not part of ``make signoff``. A
 modes differ by at most 0.06 ps at the scan pins, so only the library name
 tells them apart.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit 4454371. The release run R12 cloned that commit,

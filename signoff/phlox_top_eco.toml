@@ -14,14 +14,27 @@ synth = "build/phlox_top_eco/1_synth.v"
 odb   = "build/phlox_top_eco/$odb_stage.odb"
 gds   = "build/phlox_top_eco/6_final_flat.gds"
 
-# Every cell of the unpatched routed top keeps its place. The fill cells
-# within 12 um of the changed net's driver make room for the new cell and are
-# placed again.
+# Every cell of the unpatched routed top keeps its place
 [frozen]
 start  = "build/phlox_top/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells around the ECO cell are removed and the gap is filled again"
+
+# The ECO adds its two cells and moves, resizes or removes none
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
