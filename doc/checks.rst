@@ -887,7 +887,8 @@ M9    Models of release 1.1 (R16), ``--mode        FAIL both. Inputs read 14 to
 M10   R16's raw partition ``func`` slow model      PASS, inputs -1.0 ps, outputs
       through the correction, against R16's        within 0.1 ps
       netlist
-M11   Models of R17, both modes                    see ``runs/r17_models_eco.rst``
+M11   Models of R17, both modes, frozen top and    PASS all four, inputs -1.0 ps,
+      ECO top                                      outputs within 0.1 ps
 M12   R17's partition ``func`` slow model with     FAIL, ``bin_i[3]`` rise
       the hold value of ``bin_i[3]`` lowered by    +4.0 ps
       5 ps
@@ -964,5 +965,5 @@ The stage now selects its gates by a rule instead of the three names
 (``doc/floorplan.rst``, section 8). On R16's routed top the rule selected
 14 gates, R14's three among them, and the check passed on the rebuilt flat
 GDS (R17a, 0 markers, 38 minutes, ``runs/r17_antenna_rule.rst``). On R17's
-routed top it selected 20, and the check of the ECO top's flat GDS is given
-in ``runs/r17_models_eco.rst``.
+routed top it selected 20, and the check passed on the flat GDS of R17's
+ECO top (0 markers, ``runs/r17_models_eco.rst``).
