@@ -76,7 +76,7 @@ Figure                           R16          R17 frozen   R17 ECO
 Setup slack (ns)                 +0.160       +0.130       +0.134
 Hold slack (ns)                  +0.050       +0.052       +0.052
 Power (mW)                       94.744       94.842       94.841
-Cell area (um2)                  373,908      374,445      374,458
+Cell area (um2)                  373,908      374,445      374,467
 Strict antenna diodes            3            20           20
 Diodes in all (area, um2)        72 (391.9)   78 (424.6)   78 (424.6)
 ================================ ============ ============ ============
@@ -112,7 +112,9 @@ that form. The second run:
    ECO: eco_readback_clear placed at (874.08, 1247.40), 0 other cells moved
 
 Detailed routing of the touched nets ended with 0 violations and OpenROAD's
-antenna check with none. The flow's report on the ECO's extraction gave
+antenna check with none. Sign-off's ``frozen`` check against the unpatched
+top counted 2 cells added, 0 removed, 0 resized, 0 moved and 18 nets routed
+again, within the goals of ``signoff/phlox_top_eco.toml``. The flow's report on the ECO's extraction gave
 setup +0.134 ns and hold +0.052 ns.
 
 4. Sign-off and own checks
@@ -131,7 +133,8 @@ Run                             Verdict
                                 mutants, gatesim, levels (recorded)
 ``phlox_part_eco``              SIGNOFF PASS, 29 passed, setup +0.225, hold
                                 +0.051 ns, 18.30 mW (recorded)
-``phlox_top_eco``               VERDICT_TOP_ECO
+``phlox_top_eco``               SIGNOFF PASS, 31 passed (frozen, equiv, rtl,
+                                goals and levels among them), recorded
 Scan shift, ECO top             PASS, 36 chains
 Reset simulation, patched RTL   PASS
 Reset simulation, ECO netlists  PASS

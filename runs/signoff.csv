@@ -50,7 +50,7 @@ phlox_top,wire_length_um,1.9554e+06
 phlox_top_eco,bench_correction_latency_cycles,33
 phlox_top_eco,bench_cycles,11388
 phlox_top_eco,bench_dwell_cycles,2048
-phlox_top_eco,cell_area_um2,374458
+phlox_top_eco,cell_area_um2,374467
 phlox_top_eco,core_area_um2,5.38207e+06
 phlox_top_eco,die_area_um2,5.58396e+06
 phlox_top_eco,excepted_endpoints,4638
@@ -59,7 +59,7 @@ phlox_top_eco,hold_slack_ns,0.052172
 phlox_top_eco,max_delays_ns,8.68
 phlox_top_eco,period_ns,8.68
 phlox_top_eco,power_mw,94.8412
-phlox_top_eco,setup_slack_ns,0.133915
+phlox_top_eco,setup_slack_ns,0.133923
 phlox_top_eco,synth_cells,21257
 phlox_top_eco,timed_endpoints,14254
-phlox_top_eco,wire_length_um,1.9555e+06
+phlox_top_eco,wire_length_um,1.95553e+06
