@@ -9,7 +9,7 @@ PART_MAKE = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_part/Makefi
 TOP_MAKE  = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_top/Makefile
 
 .PHONY: synth-part floorplan-part place-part ci-place-part clean-part synth-top place-top check-floorplan flat-timing sim scan-shift ci \
-        part top eco handoff signoff
+        part top eco eco-rtl handoff signoff
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -55,6 +55,10 @@ top: part
 # The routed top with the functional ECO of eco/, and the patched RTL copy
 eco: top
 	$(TOP_MAKE) eco
+
+# The patched RTL copy alone, with its design files, for the ECO's function checks
+eco-rtl:
+	$(TOP_MAKE) eco_rtl
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -217,3 +217,82 @@ Two things still set the time and were left as they are. The bench's one large
 C++ file costs 200 to 265 s of a single core in each of the six Verilator
 builds, and ``scan-shift`` simulates every top-level chain in one Icarus run
 on one thread.
+
+5. C4: the ECO's function checks
+================================
+
+C3 ran the function and coverage checks on the frozen RTL alone. Since the
+estimate run fails there (``signoff/pending``), those steps stop at the
+mutants' control run and at coverage's first run, so CI drew no mutant and
+measured no coverage on the RTL that is handed off. ``scripts/ci.sh`` now
+runs four steps more: ``eco-rtl`` (``make eco-rtl``: the patched copy of
+``rtl/`` and its design files), ``part-eco-function`` and
+``top-eco-function`` (``signoff --only lock,design,bench,mutants`` on
+``signoff/phlox_part_eco.toml`` and ``signoff/phlox_top_eco.toml``), and
+``eco-coverage`` (``--only coverage`` on both). The ECO's configurations
+list nothing in ``signoff/pending``, so their steps pass only on a verdict
+line with no open and no failed item (``eco_checks`` in the script). With a
+stand-in ``signoff`` that printed a verdict line, ``eco_checks`` passed
+``SIGNOFF PARTIAL ... 3 passed; not applicable: lock`` and failed each of
+``1 passed; open: bench, mutants``, ``SIGNOFF FAIL ... failed: bench`` and
+``2 passed; failed: mutants``.
+
+The lanes are now given below.
+
+=========== ====== ===========================================================
+Lane        Cores  Steps, in order
+=========== ====== ===========================================================
+placement   4      as in C3
+ECO         5      eco-rtl, part-eco-function (``-j 5``), eco-coverage
+partition                         (``-j 2`` at each level)
+ECO top     5      top-eco-function (``-j 5``), part-early (``-j 2``),
+                   bin-latency
+frozen      4      part-function beside top-function (``-j 2`` each), then
+                   coverage (``-j 2`` at each level)
+=========== ====== ===========================================================
+
+C4 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 5bbf2da with
+the new ``scripts/ci.sh`` and ``Makefile`` copied in, beside the release
+run R18, which ran OpenROAD at four to eight threads meanwhile. The
+``eco-coverage`` step of C4 accepted an open verdict; the committed script
+holds it to ``eco_checks`` as well, and both of its coverage items passed.
+Every step passed.
+
+=================== ========= ========= =========
+Step                C3 (s)    C4 (s)    C4 start
+                                        (s)
+=================== ========= ========= =========
+lint-lags           7         10        722
+part-function       650       616       0
+top-function        870       630       0
+coverage            324       343       630
+eco-rtl             --        0         0
+part-eco-function   --        577       0
+top-eco-function    --        773       5
+eco-coverage        --        367       577
+reset-sim           1         2         732
+bin-latency         19        20        835
+antenna-selftest    16        14        734
+part-place-gate     259       189       0
+part-early          61        57        778
+part-place          24        29        189
+top-place           502       395       218
+scan-shift          288       355       622
+top-early           89        100       622
+floorplan-check     8         9         613
+Wall time of        1081      977
+``scripts/ci.sh``
+=================== ========= ========= =========
+
+.. code-block:: text
+
+   wall time 977 s
+   18 passed, 0 failed
+
+C4's ECO steps gave the same results as the ECO's configurations in the
+sign-off of R17: bench 16 of 16 at both levels; a mutant score of 90.0% at
+the partition (27 of 30, survivors 16, 17 and 22; control 100%) and 93.3% at
+the top (survivors 15 and 21; control 95.0%, survivor 105); coverage 4 of 4
+items at both levels. The frozen function steps took about as long as in
+C3 although they run no mutants, since their sixteen bench runs now share
+two cores at each level.

@@ -33,26 +33,57 @@ step() {
   printf '%s\n' "$line"
 }
 
-# Coverage of both levels, side by side
+# The ECO's configurations list nothing in signoff/pending, so any open or
+# failed item on their verdict line fails the step, and OPEN does not pass
+eco_checks() {
+  local output status
+  output=$(signoff run "$@" 2>&1)
+  status=$?
+  echo "$output"
+  [ $status -eq 0 ] || return 1
+  echo "$output" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL) .*[0-9]+ passed' || return 1
+  ! echo "$output" | tail -n 1 | grep -Eq 'open:|fail'
+}
+
+# Coverage of both levels, side by side. The frozen configurations cannot
+# measure it while their estimate run fails (signoff/pending); the ECO's
+# configurations, named by the argument _eco, measure it on the patched copy
+# and are held to eco_checks.
 coverage_both() {
-  signoff run signoff/phlox_part.toml -j 3 --only coverage --out build/signoff/ci_part_coverage &
+  local suffix=${1:-}
+  local run="signoff run"
+  if [ -n "$suffix" ]; then
+    run=eco_checks
+  fi
+  $run "signoff/phlox_part$suffix.toml" -j 2 --only coverage --out "build/signoff/ci_part${suffix}_coverage" &
   local part=$!
-  signoff run signoff/phlox_top.toml -j 3 --only coverage --out build/signoff/ci_top_coverage
+  $run "signoff/phlox_top$suffix.toml" -j 2 --only coverage --out "build/signoff/ci_top${suffix}_coverage"
   local top=$?
   wait $part
   local status=$?
   [ $top -eq 0 ] && [ $status -eq 0 ]
 }
 
+# The ECO's steps wait for its patched copy of the RTL
+wait_eco_rtl() {
+  while [ ! -f build/ci/status/eco-rtl ]; do
+    sleep 5
+  done
+  grep -q '^PASS' build/ci/status/eco-rtl
+}
+
 # -----------------------------------------------------------------------------
 # Lanes
 # -----------------------------------------------------------------------------
 
-# Three lanes share the fifteen cores: four for placement, six and five for
-# the sign-off runs. OpenROAD is held at four threads by flow/common.mk and
-# signoff by -j, so that no lane goes over its share. Note that a signoff run
-# starts both of its Verilator builds at four threads each, which takes it
-# over its -j for the first minute or two.
+# Four lanes share the fifteen cores: four for placement, five each for the
+# ECO's two function runs, and the frozen configurations' function and
+# coverage runs, which stop at the estimate run's listed failure and so run
+# no mutants, in the rest. OpenROAD is held at four threads by
+# flow/common.mk and signoff by -j, so that no lane goes over its share.
+# Note that a signoff run starts both of its Verilator builds at four threads
+# each, which takes it over its -j for the first minute or two; each of those
+# builds spends most of its time compiling one file on one core.
 
 # Placement and the checks on it
 placement_lane() {
@@ -69,18 +100,23 @@ placement_lane() {
   wait
 }
 
-# Partition bench, mutants and coverage
-partition_lane() {
-  step part-function      signoff run signoff/phlox_part.toml -j 6 --only lock,design,bench,mutants \
-                            --out build/signoff/ci_part_function
-  step coverage           coverage_both
+# The ECO's patched copy of the RTL, then the partition's bench and mutants
+# on it, then the coverage of both levels on it
+partition_eco_lane() {
+  step eco-rtl            make --no-print-directory eco-rtl
+  step part-eco-function  eco_checks signoff/phlox_part_eco.toml -j 5 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_part_eco_function
+  step eco-coverage       coverage_both _eco
 }
 
-# The partition's early sign-off reads the gate's database
-top_lane() {
+# The top's bench and mutants on the patched copy; then the partition's early
+# sign-off, which reads the gate's database
+top_eco_lane() {
   local placement=$1
-  step top-function       signoff run signoff/phlox_top.toml -j 5 --only lock,design,bench,mutants \
-                            --out build/signoff/ci_top_function
+  if wait_eco_rtl; then
+    step top-eco-function eco_checks signoff/phlox_top_eco.toml -j 5 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_top_eco_function
+  fi
   while [ ! -f build/ci/status/part-place-gate ] && kill -0 "$placement" 2> /dev/null; do
     sleep 5
   done
@@ -89,10 +125,21 @@ top_lane() {
   step bin-latency        python3 scripts/bin_latency.py
 }
 
+# The frozen RTL's bench at both levels, then its coverage
+frozen_lane() {
+  step part-function      signoff run signoff/phlox_part.toml -j 2 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_part_function &
+  step top-function       signoff run signoff/phlox_top.toml -j 2 --only lock,design,bench,mutants \
+                            --out build/signoff/ci_top_function
+  wait
+  step coverage           coverage_both
+}
+
 placement_lane &
 placement=$!
-partition_lane &
-top_lane "$placement" &
+partition_eco_lane &
+top_eco_lane "$placement" &
+frozen_lane &
 wait
 
 # -----------------------------------------------------------------------------
@@ -100,8 +147,9 @@ wait
 # -----------------------------------------------------------------------------
 
 # A step without a status file did not run, and fails
-steps=(lint-lags part-function top-function coverage reset-sim bin-latency antenna-selftest
-       part-place-gate part-early part-place top-place scan-shift top-early floorplan-check)
+steps=(lint-lags part-function top-function coverage eco-rtl part-eco-function top-eco-function eco-coverage
+       reset-sim bin-latency antenna-selftest part-place-gate part-early part-place top-place scan-shift
+       top-early floorplan-check)
 passed=0
 failed=0
 failures=()
