@@ -331,7 +331,10 @@ $(ECO_BUILD)/6_1_function.odb: $(ECO_BUILD)/6_1_function.sum
 $(ECO_BUILD)/6_final.sum: $(ECO_BUILD)/6_1_function.odb $(FLOW_DIR)/final.tcl $(PHLOX_ROOT)/flow/final_report.tcl FORCE
 	$(update_stamp)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum
+# The extraction at the end runs signoff on the ECO's configuration, which
+# reads the patched copy's design file. It does not change the layout, so it
+# is an order-only prerequisite and stays out of the stage's checksum.
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.sum | $(ECO_BUILD)/design.json
 	mkdir -p $(ECO_LOGS)
 	TOP_BUILD=$(ECO_BUILD) FINAL_FROM=6_1_function.odb $(OPENROAD) $(FLOW_DIR)/final.tcl \
 	  > $(ECO_LOGS)/6_final.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final.log; exit 1; }
