@@ -9,7 +9,7 @@ PART_MAKE = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_part/Makefi
 TOP_MAKE  = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_top/Makefile
 
 .PHONY: synth-part floorplan-part place-part ci-place-part clean-part synth-top place-top check-floorplan flat-timing sim scan-shift ci \
-        part top eco eco-rtl handoff signoff
+        part top eco eco-rtl handoff-files handoff signoff
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -74,20 +74,23 @@ PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
                phlox_part_shift_slow.lib phlox_part_shift_typ.lib phlox_part_shift_fast.lib \
                phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
                phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
-               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc phlox_part.reference.txt \
+               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc \
                phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
 TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
                phlox_top_func_slow.lib phlox_top_func_typ.lib phlox_top_func_fast.lib \
                phlox_top_shift_slow.lib phlox_top_shift_typ.lib phlox_top_shift_fast.lib \
                phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
                phlox_top.func.sdc phlox_top.shift.sdc \
-               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc phlox_top.reference.txt
+               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc
 
 # The hand-off is read from a build tree in which the top is the one with the
 # functional ECO of eco/
 ECO_TREE = $(BUILD_ROOT)/eco_tree
 
-handoff: eco
+# The hand-off's files; make handoff then checks the reference registers of
+# the resolved SDC files, where make signoff runs that check as one of its
+# steps, so that a miss there is reported with the others
+handoff-files: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/phlox_part $(HANDOFF)/phlox_top
 	for level in phlox_part phlox_top; do \
@@ -107,7 +110,6 @@ handoff: eco
 	      || { tail -n 20 $(HANDOFF)/$$level.$$mode.sdc.log; exit 1; }; \
 	  done; \
 	done
-	scripts/check_reference.sh --build $(ECO_TREE) --handoff $(HANDOFF)
 	cp $(ECO_TREE)/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds
 	cp flow/sdc/phlox_part.v1.func.sdc flow/sdc/phlox_part.v1.shift.sdc flow/sdc/phlox_part.v1.budgets.toml \
 	   $(HANDOFF)/phlox_part/
@@ -116,6 +118,10 @@ handoff: eco
 	cd $(HANDOFF)/phlox_part && ls $(PART_HANDOFF) > /dev/null
 	cd $(HANDOFF)/phlox_top && ls $(TOP_HANDOFF) > /dev/null
 	ls -l $(HANDOFF)/*
+
+handoff: handoff-files
+	scripts/check_reference.sh --build $(ECO_TREE) --handoff $(HANDOFF)
+	ls -l $(HANDOFF)/phlox_part/phlox_part.reference.txt $(HANDOFF)/phlox_top/phlox_top.reference.txt
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -130,7 +136,7 @@ $(error make signoff needs the run's name, as in make signoff RUN=R16)
 endif
 endif
 
-signoff: handoff
+signoff: handoff-files
 	RUN="$(RUN)" scripts/signoff_all.sh
 
 # Sign-off outputs of both levels, or the placed ones with FLAT_TIMING_FLAGS=--placed

@@ -73,6 +73,7 @@ step_pair phlox_top       signoff_frozen phlox_top_eco  signoff_level
 
 # Own checks of what the command does not measure, on the released top
 eco_top=build/phlox_top_eco
+step reference      scripts/check_reference.sh --build build/eco_tree --handoff build/handoff
 step scan-shift     scripts/scan_shift.sh --top-netlist $eco_top/6_final.v
 step reset-sim      scripts/reset_sim.sh --rtl $eco_top/rtl
 step reset-final    scripts/reset_sim.sh --final --top-netlist $eco_top/6_final.v
