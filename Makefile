@@ -74,14 +74,14 @@ PART_HANDOFF = phlox_part.gds phlox_part.v phlox_part.lef \
                phlox_part_shift_slow.lib phlox_part_shift_typ.lib phlox_part_shift_fast.lib \
                phlox_part_slow.spef phlox_part_typ.spef phlox_part_fast.spef \
                phlox_part.func.sdc phlox_part.shift.sdc phlox_part.budgets.toml \
-               phlox_part.func.resolved.sdc phlox_part.shift.resolved.sdc \
+               $(foreach m,func shift,$(foreach c,slow typ fast,phlox_part.$(m).$(c).resolved.sdc)) \
                phlox_part.v1.func.sdc phlox_part.v1.shift.sdc phlox_part.v1.budgets.toml
 TOP_HANDOFF  = phlox_top.gds phlox_top_flat.gds phlox_top.v phlox_top.lef \
                phlox_top_func_slow.lib phlox_top_func_typ.lib phlox_top_func_fast.lib \
                phlox_top_shift_slow.lib phlox_top_shift_typ.lib phlox_top_shift_fast.lib \
                phlox_top_slow.spef phlox_top_typ.spef phlox_top_fast.spef \
                phlox_top.func.sdc phlox_top.shift.sdc \
-               phlox_top.func.resolved.sdc phlox_top.shift.resolved.sdc
+               $(foreach m,func shift,$(foreach c,slow typ fast,phlox_top.$(m).$(c).resolved.sdc))
 
 # The hand-off is read from a build tree in which the top is the one with the
 # functional ECO of eco/
@@ -105,9 +105,12 @@ handoff-files: eco
 	done
 	for level in phlox_part phlox_top; do \
 	  for mode in func shift; do \
-	    HANDOFF_LEVEL=$$level HANDOFF_BUILD=$(ECO_TREE)/$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF)/$$level \
-	      PHLOX_ROOT=$(PHLOX_ROOT) $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$$level.$$mode.sdc.log 2>&1 \
-	      || { tail -n 20 $(HANDOFF)/$$level.$$mode.sdc.log; exit 1; }; \
+	    for corner in slow typ fast; do \
+	      HANDOFF_LEVEL=$$level HANDOFF_BUILD=$(ECO_TREE)/$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        HANDOFF_DIR=$(HANDOFF)/$$level PHLOX_ROOT=$(PHLOX_ROOT) $(OPENROAD) flow/handoff_sdc.tcl \
+	        > $(HANDOFF)/$$level.$$mode.$$corner.sdc.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/$$level.$$mode.$$corner.sdc.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
 	cp $(ECO_TREE)/phlox_top/6_final_flat.gds $(HANDOFF)/phlox_top/phlox_top_flat.gds

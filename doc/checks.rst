@@ -853,7 +853,15 @@ H3    Partition ``shift`` file naming a pin that   FAIL, row missing
 H4    The typical SPEF file removed                FAIL, missing file, typ rows
                                                    missing
 H5    ``make handoff`` on R09 and R13              PASS, 24 rows within 3.19 ps
+H6    ``make signoff`` of R18 (one file of three   FAIL, top ``clk`` at the
+      corners for each mode, ECO's top)            typical corner +5.17 ps in
+                                                   both modes
+H7    One file for each mode and corner, on the    PASS, 24 rows within 0.44 ps
+      build of R18
 ===== ============================================ ==============================
+
+Since H6 each resolved file holds one corner (``doc/integration.rst``,
+section 8.5), and the check reads, for each corner, that corner's file.
 
 7.2 Timing models
 -----------------

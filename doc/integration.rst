@@ -672,40 +672,42 @@ Input hold    func   fast   +0.052, ``bin2_q[6]`` into the first skid stage     
 if a reference register of the resolved constraints lies more than 5 ps from
 sign-off's mean clock arrival (section 8.5).
 
-=========== ==================================== ==============================================
-Level       File                                 Content
-=========== ==================================== ==============================================
-phlox_part  ``phlox_part.gds``                   Layout with cells and SRAMs
-phlox_part  ``phlox_part.v``                     Routed netlist, without filler cells
-phlox_part  ``phlox_part.lef``                   Abstract with antenna figures
-phlox_part  ``phlox_part_<mode>_<corner>.lib``   Timing model of the mode and corner
-phlox_part  ``phlox_part_<corner>.spef``         Parasitics, sign-off's extraction of the
-                                                 corner
-phlox_part  ``phlox_part.<mode>.sdc``            Constraints of the mode, budgets version 2
-phlox_part  ``phlox_part.<mode>.resolved.sdc``   The same constraints with the reference
-                                                 register of each port delay written out
-phlox_part  ``phlox_part.reference.txt``         Residuals of the reference registers
-phlox_part  ``phlox_part.budgets.toml``          Port budgets version 2, the
-                                                 ``[[timing.port]]`` tables of
-                                                 ``signoff/phlox_part.toml``
-phlox_part  ``phlox_part.v1.<mode>.sdc``         Constraints of the mode, budgets version 1
-phlox_part  ``phlox_part.v1.budgets.toml``       Port budgets version 1
-phlox_top   ``phlox_top.gds``                    Layout with the partition cell left empty
-phlox_top   ``phlox_top_flat.gds``               Layout with the partition layout in all
-                                                 four places
-phlox_top   ``phlox_top.v``                      Routed netlist, without filler cells. It
-                                                 instantiates ``phlox_part`` four times,
-                                                 whose module is the partition netlist
-phlox_top   ``phlox_top.lef``                    Abstract with antenna figures, keep-out
-                                                 open
-phlox_top   ``phlox_top_<mode>_<corner>.lib``    Timing model of the mode and corner
-phlox_top   ``phlox_top_<corner>.spef``          Parasitics of the top's own nets, sign-off's
-                                                 extraction of the corner
-phlox_top   ``phlox_top.<mode>.sdc``             Constraints of the mode
-phlox_top   ``phlox_top.<mode>.resolved.sdc``    The same constraints with the reference
-                                                 register of each port delay written out
-phlox_top   ``phlox_top.reference.txt``          Residuals of the reference registers
-=========== ==================================== ==============================================
+=========== ============================================== ==============================================
+Level       File                                           Content
+=========== ============================================== ==============================================
+phlox_part  ``phlox_part.gds``                             Layout with cells and SRAMs
+phlox_part  ``phlox_part.v``                               Routed netlist, without filler cells
+phlox_part  ``phlox_part.lef``                             Abstract with antenna figures
+phlox_part  ``phlox_part_<mode>_<corner>.lib``             Timing model of the mode and corner
+phlox_part  ``phlox_part_<corner>.spef``                   Parasitics, sign-off's extraction of the
+                                                           corner
+phlox_part  ``phlox_part.<mode>.sdc``                      Constraints of the mode, budgets version 2
+phlox_part  ``phlox_part.<mode>.<corner>.resolved.sdc``    The same constraints with the reference
+                                                           register of each port delay written out,
+                                                           one file for each corner
+phlox_part  ``phlox_part.reference.txt``                   Residuals of the reference registers
+phlox_part  ``phlox_part.budgets.toml``                    Port budgets version 2, the
+                                                           ``[[timing.port]]`` tables of
+                                                           ``signoff/phlox_part.toml``
+phlox_part  ``phlox_part.v1.<mode>.sdc``                   Constraints of the mode, budgets version 1
+phlox_part  ``phlox_part.v1.budgets.toml``                 Port budgets version 1
+phlox_top   ``phlox_top.gds``                              Layout with the partition cell left empty
+phlox_top   ``phlox_top_flat.gds``                         Layout with the partition layout in all
+                                                           four places
+phlox_top   ``phlox_top.v``                                Routed netlist, without filler cells. It
+                                                           instantiates ``phlox_part`` four times,
+                                                           whose module is the partition netlist
+phlox_top   ``phlox_top.lef``                              Abstract with antenna figures, keep-out
+                                                           open
+phlox_top   ``phlox_top_<mode>_<corner>.lib``              Timing model of the mode and corner
+phlox_top   ``phlox_top_<corner>.spef``                    Parasitics of the top's own nets, sign-off's
+                                                           extraction of the corner
+phlox_top   ``phlox_top.<mode>.sdc``                       Constraints of the mode
+phlox_top   ``phlox_top.<mode>.<corner>.resolved.sdc``     The same constraints with the reference
+                                                           register of each port delay written out,
+                                                           one file for each corner
+phlox_top   ``phlox_top.reference.txt``                    Residuals of the reference registers
+=========== ============================================== ==============================================
 
 The hand-off of R09 and R13 holds these files, and its layouts are those
 that the sign-offs of R09 and R13 read.
@@ -721,7 +723,7 @@ active set.
 Version Source files                               Hand-off files                         Status
 ======= ========================================== ====================================== ======================================
 2       ``flow/sdc/phlox_part.func.sdc``,          ``phlox_part.<mode>.sdc``,             Derived in ``doc/constraints.rst``,
-        ``flow/sdc/phlox_part.shift.sdc`` and the  ``phlox_part.<mode>.resolved.sdc``     section 7. Signed off in R09. Met by
+        ``flow/sdc/phlox_part.shift.sdc`` and the  ``phlox_part.<mode>.<c>.resolved.sdc`` section 7. Signed off in R09. Met by
         ``[[timing.port]]`` tables of              and ``phlox_part.budgets.toml``        every instance at both corners and in
         ``signoff/phlox_part.toml``                                                       both modes in the flat timing of R13
 1       ``flow/sdc/phlox_part.v1.func.sdc``,       The same names as the source files     Derived in ``doc/constraints.rst``,
@@ -864,12 +866,17 @@ register of each clock, whose clock pin then serves as the
 ``-reference_pin`` of every port delay on that clock. A chip timing set-up
 without the procedure reads the resolved files instead.
 
-``flow/handoff_sdc.tcl`` writes the resolved files with ``write_sdc`` from
-one session of the final database that holds the slow, typical and fast
-corners, each with sign-off's SPEF file. The procedure then names the
-register whose clock arrival is nearest the mean at all three corners
-together. The means of that session equal those of one-corner sessions to
-within 1 fs (R09, R11).
+``flow/handoff_sdc.tcl`` writes one resolved file for each mode and corner
+with ``write_sdc``, from a session of the final database that holds that
+corner alone with sign-off's SPEF file, so the procedure names the register
+nearest the mean at that corner. A chip timing set-up reads, at each
+corner, that corner's file. Up to release 1.1 one session held all three
+corners and the procedure named the register nearest the mean at all of
+them together, in one file for each mode. On the ECO's top of R18 no
+register lay within 5 ps of the mean at all three corners: the one named
+was +0.14, +5.17 and +0.20 ps off at the slow, typical and fast corners,
+and ``scripts/check_reference.sh`` failed it (run H6 of
+``doc/checks.rst``).
 
 ``scripts/check_reference.sh`` times each resolved file again in
 one-corner sessions set up as sign-off's, writes ``<level>.reference.txt``
@@ -877,19 +884,27 @@ into the hand-off folder, and stops ``make handoff`` if a residual exceeds
 5 ps or a figure is missing. A residual is the clock arrival at the named
 register less the mean arrival that sign-off counted from, both midway
 between early and late arrival. A negative figure is an earlier arrival.
-The registers named in the resolved files and their residuals are listed
-below.
+The registers named in the resolved files and their residuals on the
+build of R18 (run H7 of ``doc/checks.rst``) are listed below.
 
-=========== ============ ============================================== ====== ====== ====== ====
-Level       Clock        Register                                       Slow   Typ    Fast   Run
-                                                                        (ps)   (ps)   (ps)
-=========== ============ ============================================== ====== ====== ====== ====
-phlox_part  ``clk``      ``u_correlator.sum_ec[0]$_DFF_PN0_``           -3.19  +1.71  -1.46  R09
-phlox_part  ``ring_clk`` ``u_ring_node.command[0]$_DFFE_PN0P_``         -0.22  +0.16  +0.07  R09
-phlox_top   ``clk``      ``u_ratio_estimator.g_lags.g_divider[0].``     -0.87  -2.23  -2.37  R16
-                         ``shifted[6]$_DFFE_PN0P_``
-phlox_top   ``ring_clk`` ``u_ring_node.reply_data[16]$_DFFE_PP_``       +0.20  +0.06  -0.09  R16
-=========== ============ ============================================== ====== ====== ====== ====
+=========== ============ ====== ================================================== ========
+Level       Clock        Corner Register                                           Residual
+                                                                                   (ps)
+=========== ============ ====== ================================================== ========
+phlox_part  ``clk``      slow   ``u_correlator.sum_ec[7]$_DFF_PN0_``                 +0.03
+phlox_part  ``clk``      typ    ``u_correlator.product_user[2]$_DFF_PN0_``           -0.04
+phlox_part  ``clk``      fast   ``u_correlator.product_iq[70]$_DFF_PN0_``            +0.00
+phlox_part  ``ring_clk`` slow   ``u_ring_node.reply_data[12]$_DFFE_PP_``             -0.19
+phlox_part  ``ring_clk`` typ    ``u_ring_node.command[1]$_DFFE_PN0P_``               -0.09
+phlox_part  ``ring_clk`` fast   ``u_ring_node.reply_data[10]$_DFFE_PP_``             -0.05
+phlox_top   ``clk``      slow   ``u_timing_loops.readback_data[1]$_DFF_PN0_``        +0.14
+phlox_top   ``clk``      typ    ``u_ratio_estimator.g_lags.setup_energy[15]``        +0.08
+                                ``$_DFFE_PN0P_``
+phlox_top   ``clk``      fast   ``u_timing_loops.gain_low[11]$_DFFE_PN0P_``          -0.00
+phlox_top   ``ring_clk`` slow   ``u_ring_node.reply_data[16]$_DFFE_PP_``             -0.16
+phlox_top   ``ring_clk`` typ    ``u_ring_node.reply_data[16]$_DFFE_PP_``             -0.40
+phlox_top   ``ring_clk`` fast   ``u_ring_node.reply_data[16]$_DFFE_PP_``             -0.44
+=========== ============ ====== ================================================== ========
 
 An earlier reference makes input setup and output hold that much looser,
 and input hold and output setup that much tighter, than sign-off read

@@ -1,15 +1,19 @@
 # =============================================================================
 # handoff_sdc.tcl
-# Constraints of one mode written out resolved
+# Constraints of one mode and corner written out resolved
 # =============================================================================
 
 # The project's SDC files take the mean clock arrival from a procedure of the
 # sign-off installation. Written from a timed session, the port delays carry
 # the reference pin that the procedure found, so the hand-off needs no tool.
-# The session holds all three sign-off corners with sign-off's SPEF, so the
-# procedure names the register nearest the mean at every corner at once.
+# The session holds one corner with sign-off's SPEF, so the procedure names
+# the register nearest the mean at that corner. A file for all three corners
+# at once cannot name a register within 5 ps of the mean at each of them on
+# every layout: on the top of run R18 the best one lay +5.17 ps off at the
+# typical corner. So each corner has its file.
 set level        $::env(HANDOFF_LEVEL)
 set mode         $::env(HANDOFF_MODE)
+set only_corner  $::env(HANDOFF_CORNER)
 set build_dir    $::env(HANDOFF_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -24,10 +28,20 @@ set part_model   $build_dir/../phlox_part/views/phlox_part_func_%s.lib
 
 # The kit's fast standard cells are characterized at -40 C, its SRAMs at -55 C
 #        corner  standard cells    SRAMs
-set corners {
+set all_corners {
   slow    slow_1p08V_125C   slow_1p08V_125C
   typ     typ_1p20V_25C     typ_1p20V_25C
   fast    fast_1p32V_m40C   fast_1p32V_m55C
+}
+set corners {}
+foreach {corner cells sram} $all_corners {
+  if {$corner eq $only_corner} {
+    lappend corners $corner $cells $sram
+  }
+}
+if {![llength $corners]} {
+  puts "HANDOFF_SDC FAIL: no corner $only_corner"
+  exit 1
 }
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
             RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -78,4 +92,4 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   }
 }
 
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/$level.$mode.resolved.sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/$level.$mode.$only_corner.resolved.sdc
