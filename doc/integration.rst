@@ -50,8 +50,11 @@ stage selects its nets by a rule rather than by name (section 9). The top
 carries the functional ECO of ``eco/`` for the ring-reset fault of
 ``doc/design_review.rst``, finding F1, and ``make handoff`` takes the top
 from the ECO's build. The development run R17 built these
-(``runs/r17_models_eco.rst``). Until a release run builds them, the tables
-of this document keep the figures of the runs that they name.
+(``runs/r17_models_eco.rst``), and release 1.2 (commit 9fa11a1) was built
+by the release run R18 (``runs/r18_release.rst``), whose netlists, DEF
+files and views are byte for byte R17's. The resolved constraints of
+release 1.2 come as one file for each mode and corner (section 8.5). The
+tables of this document keep the figures of the runs that they name.
 
 Coordinates are in micrometres from the lower-left corner of the level's
 own die, in its own frame.

@@ -10,51 +10,89 @@ Phlox-FHS release notes
 A release of Phlox-FHS is one commit of this repository. Its release run
 clones that commit, begins with an empty ``build/`` and runs ``make
 signoff``, and ``signoff run --release`` then judges the same build at both
-levels. Each release below was declared on SIGNOFF PASS at ``phlox_part``
-and ``phlox_top`` in both steps.
+levels. Each release below was declared on SIGNOFF PASS at both levels in
+both steps: ``phlox_part`` and ``phlox_top`` up to release 1.1, and the
+ECO's configurations ``phlox_part_eco`` and ``phlox_top_eco`` from release
+1.2, whose top carries the functional ECO of ``eco/``.
 
 The table below lists the releases.
 
 ======= ======== =========== ==========================
 Release Commit   Release run Record
 ======= ======== =========== ==========================
+1.2     9fa11a1  R18         ``runs/r18_release.rst``
 1.1     336f88c  R16         ``runs/r16_release.rst``
 1.0     4454371  R12         ``runs/r12_release.rst``
 ======= ======== =========== ==========================
 
-1. Toward release 1.2
-=====================
+1. Release 1.2
+==============
 
-The main branch after release 1.1 carries the changes below. Release 1.2 is
-not declared: it needs a release run from a clean checkout of the commit
-that carries them. The development run R17 (``runs/r17_models_eco.rst``)
-built them on R16's build, restarting each stage whose inputs changed.
+Release 1.2 is commit 9fa11a1. The release run R18 (``runs/r18_release.rst``)
+cloned commit 5bbf2da, began with an empty ``build/`` and ran ``make signoff
+RUN=R18``. It stopped twice on faults of the build's own steps, which were
+fixed in the same checkout, and ``make signoff RUN=R18`` then went on from
+the same build:
+
+- at the ECO's final stage, whose extraction reads the patched copy's
+  design file before any step had written it (f3f7345 makes it an
+  order-only prerequisite);
+- in the hand-off, where ``scripts/check_reference.sh`` stopped ``make
+  handoff`` on a reference register 5.17 ps from the mean at the typical
+  corner (a4e6803 makes the check a step of ``make signoff``, and 9fa11a1
+  writes a resolved SDC file for each corner, which passes).
+
+The fixes changed no input of any stage, so each stage's checksum of its
+inputs held and no stage of the partition or the unpatched top ran twice
+(the ECO's final stage and its model correction ran again, with the same
+results). The netlists, DEF files and views of both levels and of the
+ECO's top are byte for byte those of the development run R17. R18
+gave SIGNOFF PASS at ``phlox_part_eco`` and ``phlox_top_eco``, SIGNOFF
+OPEN at the frozen ``phlox_part`` and ``phlox_top`` on the rows of
+``signoff/pending``, and passed every own check of ``make signoff`` but the
+reference step, which passed at 9fa11a1 on the same build. ``signoff run
+--release`` gave SIGNOFF PASS at ``phlox_part_eco`` and ``phlox_top_eco``.
 
 1.1 Changes from release 1.1
 ----------------------------
 
-The table below lists the changes and the figures that moved in R17.
+Release 1.2 adds the functional ECO of ``eco/`` on the routed top, aligns
+the timing models of both levels with their netlists, selects the top's
+strict antenna diodes by a rule, and writes the resolved constraints for
+each corner. The frozen RTL and the partition's floorplan and layout are
+those of release 1.1. The table below lists the changes and the figures
+that moved, release 1.1 from R16 and release 1.2 from R18.
 
 ============================= =========== ==========================================
-Change                        Commits     Effect (R17 against R16)
+Change                        Commits     Effect (R18 against R16)
 ============================= =========== ==========================================
 Estimate run of the bench     e1dc193     Plays each reset kind in each ring cycle of
 plays resets in the wait of a             the wait. Fails on the frozen RTL, listed
 READ of ESTIMATE                          in ``signoff/pending``
-ECO patch for the ring reset  de2275b,    One ``sg13g2_a21o_1`` on the routed top, no
-in the wait (finding F1)      ce3810b,    other cell moved. The patched RTL passes
-                              ef1c54d     every bench run
+ECO patch for the ring reset  de2275b,    An ``sg13g2_a21o_1`` and an
+in the wait (finding F1)      ce3810b,    ``sg13g2_or2_1`` on the routed top, no
+                              ef1c54d,    other cell moved, 18 nets routed again.
+                              f9e146a,    The patched RTL passes every bench run
+                              f3f7345
 Timing models aligned with    6f3e9c5     Input excess from up to +2.34 ns (reset
 their netlists                            inputs) and +160 ps (others) to -1 ps;
                                           outputs within 0.1 ps
-Top rebuilt on the corrected  6f3e9c5     Top sign-off setup +0.130 ns (R16
+Top rebuilt on the corrected  6f3e9c5     Top sign-off setup +0.134 ns (R16
 partition models                          +0.160), hold +0.052 ns (+0.050), power
                                           94.84 mW (94.74)
 Antenna stage by a rule       50de8bf     20 strict diodes (R16 3), 78 diodes in
                                           all, 424.6 um2 (72, 391.9 um2)
-CI in three lanes             b87c1fe     15 to 20 minutes against 35
-Model comparison per port     6f3e9c5     Part of ``make signoff`` in both modes
+Resolved SDC for each corner  9fa11a1     Reference residuals within 0.44 ps (R16
+                                          3.19 ps)
+Model comparison per port     6f3e9c5     A step of ``make signoff`` in both modes
+CI in four lanes, with the    b87c1fe,    16 minutes with the ECO's function checks,
+ECO's function checks         780697a     against 35 serial without them
 ============================= =========== ==========================================
+
+The top's cell area moved from 373,908 to 374,467 um2, its flat hold from
++0.047 to +0.045 ns, and the least budget slack of the flat timing from
++0.453 to +0.428 ns (setup, ``u_part2``) and from +0.060 to +0.087 ns
+(hold). The partition's sign-off figures are those of release 1.1.
 
 2. Release 1.1
 ==============

@@ -151,4 +151,6 @@ Scan and test mode                               No flip-flop added and the chai
   none of the 197 readbacks waited for an update (28 on the original RTL).
   The run still passes. The bench should tie the input low.
 - The sign-off of the ECO netlist (equivalence, frozen layout, gate-level
-  simulation, coverage and mutants) has not been run.
+  simulation, coverage and mutants) was not run when this section was
+  written. It ran later in R17 and in the release run R18, with SIGNOFF PASS
+  at ``signoff/phlox_top_eco.toml`` (``runs/r18_release.rst``).

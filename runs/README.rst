@@ -38,6 +38,9 @@ r16_release.rst             release      top       +0.160    0.000     +0.050   
 r17_antenna_rule.rst        route        top       n/a       n/a       n/a      0     0           n/a
 r17_models_eco.rst          sign-off     top       +0.130    0.000     +0.052   0     0           517,114
 r17_models_eco.rst          sign-off     top ECO   +0.134    0.000     +0.052   0     0           517,136
+r18_release.rst             release      part      +0.225    0.000     +0.051   0     0           498,408
+r18_release.rst             sign-off     top       +0.130    0.000     +0.052   0     0           517,114
+r18_release.rst             release      top ECO   +0.134    0.000     +0.052   0     0           517,136
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast

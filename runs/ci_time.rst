@@ -255,8 +255,9 @@ C4 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 5bbf2da with
 the new ``scripts/ci.sh`` and ``Makefile`` copied in, beside the release
 run R18, which ran OpenROAD at four to eight threads meanwhile. The
 ``eco-coverage`` step of C4 accepted an open verdict; the committed script
-holds it to ``eco_checks`` as well, and both of its coverage items passed.
-Every step passed.
+holds it to ``eco_checks`` as well. Its ``coverage_both _eco``, run alone
+afterwards on C4's clone with the committed functions, passed with 4 of 4
+coverage items at each level and exit status 0. Every step of C4 passed.
 
 =================== ========= ========= =========
 Step                C3 (s)    C4 (s)    C4 start
