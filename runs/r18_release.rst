@@ -136,6 +136,12 @@ top by sign-off's count, because sign-off counts the logic cells of its own
 synthesis of each RTL: the patched RTL synthesizes to 19,845 and the frozen
 to 19,705, where the layouts differ by the two ECO cells.
 
+``signoff run signoff/phlox_part.toml --record`` on the partition of R18
+(03:54 to 04:24, checkout of 5bbf2da, beside the top's layout) ended
+SIGNOFF OPEN on the listed rows and wrote the frozen partition's 16 figures
+to ``runs/signoff.csv``, which came out unchanged: the rows of R13 hold the
+same values.
+
 The partition draw at a release counts the design's own bench alone, 86.7%
 (26 of 30, survivors 7, 16, 17 and 22); the draw with the extra partition
 reset bench, 90.0%, catches 7. The top's survivors are 15 and 21 (all
