@@ -297,3 +297,9 @@ the top (survivors 15 and 21; control 95.0%, survivor 105); coverage 4 of 4
 items at both levels. The frozen function steps took about as long as in
 C3 although they run no mutants, since their sixteen bench runs now share
 two cores at each level.
+
+C5 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of commit
+ea028ec, on an otherwise idle machine, after the release run R18 had
+ended: 18 passed, 0 failed, wall time 609 s. Its longest steps were
+``top-eco-function`` (484 s), ``part-function`` (403 s), ``top-function``
+(400 s) and ``part-eco-function`` (392 s).
