@@ -14,9 +14,13 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most eight sinks
+# most eight sinks. Left to itself the tool drives every level with
+# sg13g2_buf_16, which took a third of the power in P0. A leaf cluster loads
+# its buffer with about 45 fF (eight clock pins of 2.9 fF and 60 um of wire),
+# so sg13g2_buf_4 drives the leaves and sg13g2_buf_8 the levels above.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
 
