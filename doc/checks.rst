@@ -20,8 +20,9 @@ command does not read: the reference registers of the resolved constraints
 and the timing models of both modes (section 7). The strict antenna check
 reads the flat GDS across the partitions' edges, which the sign-off
 command's antenna check sees only through the abstract (section 8). Each
-check is one command,
-prints one verdict line and exits non-zero on a fail or on any tool error.
+check is one command, prints one verdict line and exits non-zero on a fail
+or on any tool error. Section 9 gives the steps of ``make ci`` and
+``make signoff``.
 
 ============================ ================================== ===========
 Check                        Command                            Run time
@@ -38,7 +39,8 @@ Scan shift                   ``make scan-shift``                about 130 s
                                                                 placed, both
                                                                 levels
 Reference registers          ``scripts/check_reference.sh``,    about 30 s
-                             run by ``make handoff``
+                             run by ``make handoff`` and
+                             ``make signoff``
 Timing models                ``scripts/shift_models.sh``        about 3 min
                              per mode, run by ``make signoff``
 Strict antenna check         ``scripts/antenna_strict.py``,     see section 8
@@ -975,3 +977,106 @@ The stage now selects its gates by a rule instead of the three names
 GDS (R17a, 0 markers, 38 minutes, ``runs/r17_antenna_rule.rst``). On R17's
 routed top it selected 20, and the check passed on the flat GDS of R17's
 ECO top (0 markers, ``runs/r17_models_eco.rst``).
+
+9. CI and sign-off runs
+=======================
+
+9.1 CI
+------
+
+``make ci`` is the project's test command. It runs ``scripts/ci.sh``, whose
+steps are listed below. The steps run in four lanes side by side within
+fifteen cores (``runs/ci_time.rst``, section 5). Every step runs even after
+a failure, a step that leaves no verdict fails, and the script ends with a
+line of the form ``N passed, N failed``.
+
+================= =============================================================
+Step              Command and input
+================= =============================================================
+lint-lags         ``scripts/lint_lags.sh``, the RTL at ``LAGS`` 1, 3 and 5
+part-function     ``signoff --only lock,design,bench,mutants``, frozen
+                  partition
+top-function      The same, frozen top
+coverage          ``signoff --only coverage``, frozen configurations
+eco-rtl           ``make eco-rtl``, the patched copy of ``rtl/`` and its design
+                  files
+part-eco-function ``signoff --only lock,design,bench,mutants``, ECO partition
+top-eco-function  The same, ECO top
+eco-coverage      ``signoff --only coverage``, ECO configurations
+reset-sim         ``scripts/reset_sim.sh`` on ``rtl/`` (section 1)
+bin-latency       ``scripts/bin_latency.py`` (section 2)
+antenna-selftest  ``scripts/antenna_strict.py --selftest`` (section 8.2)
+part-place-gate   ``make ci-place-part``, the partition through global
+                  placement and ``flow/check_place.tcl`` in both modes
+part-early        ``signoff --early`` on the partition's
+                  ``3_1_global_place.odb``
+part-place        ``make place-part``
+top-place         ``make place-top`` on the partition's views from detailed
+                  placement
+floorplan-check   ``make check-floorplan`` (``doc/floorplan.rst``, section 7)
+scan-shift        ``scripts/scan_shift.sh --placed`` (section 6)
+top-early         ``signoff --early`` on the top's ``3_3_detail_place.odb``
+================= =============================================================
+
+The frozen configurations stop at the estimate run's failure, which
+``signoff/pending`` lists, so they draw no mutants and measure no coverage.
+The ECO configurations list nothing in ``signoff/pending``, and their steps
+pass only on a verdict line with no open and no failed item.
+
+CI took 10 minutes on an otherwise idle machine (609 s, run C5) and 16
+minutes beside the release run R18 (977 s, run C4), with all 18 steps
+passing in both. The serial steps without the ECO's checks took 35 minutes
+(2,106 s, run C1). The runs are recorded in ``runs/ci_time.rst``.
+
+CI's early top reads the raw timing models of the placed partition, which
+has no netlist or SPEF to align them with (``doc/integration.rst``, section
+8.4).
+
+9.2 Sign-off run
+----------------
+
+``make signoff RUN=<name>`` builds both levels, the ECO's top and the
+hand-off files, and then runs ``scripts/signoff_all.sh``. The script runs
+the ``signoff`` command at the partition and then at the top, each in its
+frozen and its ECO configuration side by side. A frozen configuration
+passes on SIGNOFF OPEN, whose failures are all listed in
+``signoff/pending``, and an ECO configuration only on SIGNOFF PASS. The own
+checks then read the ECO's top, except the bin latency check, which reads
+``rtl/``. The strict antenna check runs beside the sign-off runs and is
+collected last. Every step runs even after a failure, and the run's name
+heads the generated ``runs/flat_timing.rst``.
+
+The table below gives each step with its verdict in the release run R18
+(``runs/r18_release.rst``).
+
+========================= ======================================== =================================
+Step                      Command and input                        R18
+========================= ======================================== =================================
+phlox_part_eco            ``signoff``, partition, patched RTL      SIGNOFF PASS, 30 passed
+phlox_part                ``signoff``, partition, frozen RTL       SIGNOFF OPEN on the listed rows
+phlox_top_eco             ``signoff``, ECO's top, patched RTL      SIGNOFF PASS, 32 passed
+phlox_top                 ``signoff``, frozen top and RTL          SIGNOFF OPEN on the listed rows
+reference                 ``scripts/check_reference.sh`` on the    FAIL, top ``clk`` +5.17 ps at the
+                          hand-off (section 7.1)                   typical corner (run H6). PASS at
+                                                                   commit 9fa11a1 on the same build,
+                                                                   24 rows within 0.44 ps (run H7)
+scan-shift                ``scripts/scan_shift.sh``, routed        PASS, 36 chains
+                          netlists (section 6)
+reset-sim                 ``scripts/reset_sim.sh``, patched RTL    PASS
+reset-final               ``scripts/reset_sim.sh --final``, routed PASS
+                          netlists
+bin-latency               ``scripts/bin_latency.py`` (section 2)   PASS, 3 cycles in every group
+models-func, models-shift ``scripts/shift_models.sh``, one mode    PASS, 12 sessions each
+                          each (section 7.2)
+flat-timing               ``scripts/flat_timing.sh``, sign-off     Setup +0.134 ns, hold +0.045 ns,
+                          outputs (section 4)                      no budget miss
+floorplan                 ``scripts/check_floorplan.py``, routed   PASS, partition 52.0%, top 39.7%
+                          databases and the handed-off top LEF     (the listed miss)
+                          (``doc/floorplan.rst``, section 7)
+antenna-strict            ``scripts/antenna_strict.py``, flat top  PASS, 0 markers
+                          GDS (section 8)
+========================= ======================================== =================================
+
+R18 ran the reference step at commit a4e6803, where each resolved file held
+three corners. Commit 9fa11a1 writes one file for each corner (section 7.1),
+and ``make handoff`` at that commit rewrote the hand-off on the same build.

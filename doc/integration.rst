@@ -667,13 +667,23 @@ Input hold    func   fast   +0.052, ``bin2_q[6]`` into the first skid stage     
 8.1 Files
 ---------
 
-``make handoff`` first builds both levels (``make top``), empties
-``build/handoff/`` and writes the files below into
+``make handoff`` first builds both levels and the ECO's top (``make eco``),
+empties ``build/handoff/`` and writes the files below into
 ``build/handoff/phlox_part/`` and ``build/handoff/phlox_top/``, where
 ``<corner>`` stands for ``slow``, ``typ`` and ``fast`` and ``<mode>`` for
-``func`` and ``shift``. The target fails if any of the files is missing or
-if a reference register of the resolved constraints lies more than 5 ps from
-sign-off's mean clock arrival (section 8.5).
+``func`` and ``shift``. The top's files come from the ECO's build. The
+target fails if any of the files is missing or if a reference register of
+the resolved constraints lies more than 5 ps from sign-off's mean clock
+arrival (section 8.5). ``make signoff`` writes the same files and runs that
+check as one of its steps (``doc/checks.rst``, section 9.2).
+
+``make eco`` applies the patches of ``eco/`` to a copy of ``rtl/`` in
+``build/phlox_top_eco/``, synthesizes the copy, and makes the same change on
+the routed top with ``flow/phlox_top/function_eco.tcl``, which adds two
+cells and moves no other (R17, ``runs/r17_models_eco.rst``, section 3). The
+ECO's top has its own final database, GDS and views, and
+``signoff/phlox_top_eco.toml`` and ``signoff/phlox_part_eco.toml`` judge it
+and the partition with the patched RTL.
 
 =========== ============================================== ==============================================
 Level       File                                           Content
