@@ -40,6 +40,18 @@
  
    // Sweep, then update, then readback
    always_ff @(posedge clk or negedge rst_n) begin
+@@ -333,6 +337,11 @@
+       assert (!(estimate_valid && init_active));
+       assert (!(estimate_valid && !estimate_update && estimate_e != '0));
+       assert (!(readback_request && readback_pending));
++
++      // A readback that issued over the sweep or an update must belong to an
++      // abandoned access. This guards the margin by which the core side clears
++      // a stale flag before readback_pending rises.
++      abandoned_readback: assert (!(readback_read && estimate_write && !readback_abandoned));
+     end
+   end
+   // verilator lint_on SYNCASYNCNET
 --- a/rtl/phlox_top.sv
 +++ b/rtl/phlox_top.sv
 @@ -173,26 +173,28 @@
@@ -127,3 +139,41 @@
    );
  
    correction_out #(
+--- a/rtl/phlox_part.sv
++++ b/rtl/phlox_part.sv
+@@ -94,20 +94,21 @@
+   ring_node #(
+     .TOP_NODE (1'b0)
+   ) u_ring_node (
+-    .ring_clk       (ring_clk),
+-    .ring_rst_n     (ring_core_rst_n),
+-    .clk            (clk),
+-    .rst_n          (core_rst_n),
+-    .ring_in_data   (ring_in_data),
+-    .ring_in_frame  (ring_in_frame),
+-    .ring_out_data  (ring_out_data),
+-    .ring_out_frame (ring_out_frame),
+-    .core_req_valid (core_req_valid),
+-    .core_req_write (core_req_write),
+-    .core_req_addr  (core_req_addr),
+-    .core_req_data  (core_req_data),
+-    .core_rsp_valid (core_rsp_valid),
+-    .core_rsp_data  (core_rsp_data)
++    .ring_clk           (ring_clk),
++    .ring_rst_n         (ring_core_rst_n),
++    .clk                (clk),
++    .rst_n              (core_rst_n),
++    .ring_in_data       (ring_in_data),
++    .ring_in_frame      (ring_in_frame),
++    .ring_out_data      (ring_out_data),
++    .ring_out_frame     (ring_out_frame),
++    .core_req_valid     (core_req_valid),
++    .core_req_write     (core_req_write),
++    .core_req_addr      (core_req_addr),
++    .core_req_data      (core_req_data),
++    .core_req_abandoned (),
++    .core_rsp_valid     (core_rsp_valid),
++    .core_rsp_data      (core_rsp_data)
+   );
+ 
+   part_regs u_regs (

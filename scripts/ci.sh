@@ -123,6 +123,7 @@ top_eco_lane() {
   step part-early         signoff run signoff/phlox_part.toml -j 2 --early build/phlox_part/3_1_global_place.odb \
                             --out build/signoff/ci_part_early
   step bin-latency        python3 scripts/bin_latency.py
+  step top-unit           tb/unit/top_run.sh
 }
 
 # The frozen RTL's bench at both levels, then its coverage
@@ -148,7 +149,7 @@ wait
 
 # A step without a status file did not run, and fails
 steps=(lint-lags part-function top-function coverage eco-rtl part-eco-function top-eco-function eco-coverage
-       reset-sim bin-latency antenna-selftest part-place-gate part-early part-place top-place scan-shift
+       reset-sim bin-latency top-unit antenna-selftest part-place-gate part-early part-place top-place scan-shift
        top-early floorplan-check)
 passed=0
 failed=0

@@ -19,6 +19,7 @@ module top_timing_loops_tb;
   logic [15:0]        loop_ki = 16'h0010;
   logic               readback_request = 1'b0;
   logic [7:0]         readback_user = '0;
+  logic               readback_abandoned = 1'b0;
   logic               readback_valid;
   logic [31:0]        readback_data;
   logic               correction_valid;
@@ -26,23 +27,24 @@ module top_timing_loops_tb;
   logic [15:0]        correction_offset;
 
   timing_loops dut (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (1'b0),
-    .init_done         (init_done),
-    .estimate_valid    (estimate_valid),
-    .estimate_user     (estimate_user),
-    .estimate_update   (estimate_update),
-    .estimate_e        (estimate_e),
-    .loop_kp           (loop_kp),
-    .loop_ki           (loop_ki),
-    .readback_request  (readback_request),
-    .readback_user     (readback_user),
-    .readback_valid    (readback_valid),
-    .readback_data     (readback_data),
-    .correction_valid  (correction_valid),
-    .correction_user   (correction_user),
-    .correction_offset (correction_offset)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (1'b0),
+    .init_done          (init_done),
+    .estimate_valid     (estimate_valid),
+    .estimate_user      (estimate_user),
+    .estimate_update    (estimate_update),
+    .estimate_e         (estimate_e),
+    .loop_kp            (loop_kp),
+    .loop_ki            (loop_ki),
+    .readback_request   (readback_request),
+    .readback_user      (readback_user),
+    .readback_abandoned (readback_abandoned),
+    .readback_valid     (readback_valid),
+    .readback_data      (readback_data),
+    .correction_valid   (correction_valid),
+    .correction_user    (correction_user),
+    .correction_offset  (correction_offset)
   );
 
   always #4340ps clk = ~clk;
@@ -72,12 +74,14 @@ module top_timing_loops_tb;
   correction_t expected [$];
   longint      readback_due [$];
   logic [7:0]  readback_users [$];
+  bit          readback_cut [$];
   longint      cycle = 0;
   int          errors = 0;
   int          updates = 0;
   int          readbacks = 0;
   int          saturations = 0;
   int          blocked = 0;
+  int          abandoned = 0;
   bit          directed = 1'b0;
   logic [15:0] last_offset [256];
 
@@ -100,6 +104,7 @@ module top_timing_loops_tb;
     expected.delete();
     readback_due.delete();
     readback_users.delete();
+    readback_cut.delete();
   endtask
 
   // Gains change only while no record is in flight
@@ -157,25 +162,38 @@ module top_timing_loops_tb;
     if (rst_n && readback_request) begin
       readback_due.push_back(cycle);
       readback_users.push_back(readback_user);
+      readback_cut.push_back(readback_abandoned);
     end
   end
 
   // A readback reads the memory two cycles before it answers, so a write in the
-  // cycle before the answer is not yet seen
+  // cycle before the answer is not yet seen. The readback of an abandoned
+  // access issues at once, whatever the memory is doing, and nothing reads its
+  // data.
   always @(negedge clk) begin
     if (rst_n && readback_valid) begin
       longint      asked;
       int          u;
+      bit          cut;
       logic [31:0] value;
       asked = readback_due.pop_front();
       u     = readback_users.pop_front();
+      cut   = readback_cut.pop_front();
       value = (estimate_written[u] >= cycle - 1) ? estimate_before[u] : estimate_memory[u];
       readbacks++;
-      if (cycle - asked == 5) blocked++;
-      if (readback_data !== value || cycle - asked < 4 || cycle - asked > 5) begin
-        errors++;
-        $display("readback mismatch: user %0d data %h after %0d cycles, expected %h", u, readback_data,
-                 cycle - asked, value);
+      if (cut) begin
+        abandoned++;
+        if (cycle - asked != 4) begin
+          errors++;
+          $display("abandoned readback: user %0d answered after %0d cycles, expected 4", u, cycle - asked);
+        end
+      end else begin
+        if (cycle - asked == 5) blocked++;
+        if (readback_data !== value || cycle - asked < 4 || cycle - asked > 5) begin
+          errors++;
+          $display("readback mismatch: user %0d data %h after %0d cycles, expected %h", u, readback_data,
+                   cycle - asked, value);
+        end
       end
     end
   end
@@ -223,6 +241,41 @@ module top_timing_loops_tb;
     directed = 1'b0;
   endtask
 
+  task automatic read_user(input logic [7:0] user);
+    readback_user    = user;
+    readback_request = 1'b1;
+    step();
+    readback_request = 1'b0;
+    repeat (6) step();
+  endtask
+
+  // The flag stays high until the answer, as the ring node's does
+  task automatic read_abandoned(input logic [7:0] user);
+    readback_abandoned = 1'b1;
+    readback_user      = user;
+    readback_request   = 1'b1;
+    step();
+    readback_request = 1'b0;
+    repeat (4) step();
+    readback_abandoned = 1'b0;
+    repeat (2) step();
+  endtask
+
+  // A readback requested two cycles after the record's estimate_valid is
+  // pending in the record's phase stage, when the update holds the memory port
+  task automatic read_in_update(input logic [7:0] user, input logic signed [15:0] e, input bit cut);
+    estimate_valid  = 1'b1;
+    estimate_user   = user;
+    estimate_update = 1'b1;
+    estimate_e      = e;
+    step();
+    estimate_valid = 1'b0;
+    repeat (2) step();
+    if (cut) read_abandoned(user);
+    else read_user(user);
+    repeat (INTERVAL) step();
+  endtask
+
   task automatic drain();
     repeat (LATENCY + 4) step();
   endtask
@@ -255,6 +308,8 @@ module top_timing_loops_tb;
   end
 
   longint sweep_start;
+  longint sweep_cycles;
+  int     blocked_before;
 
   initial begin
     clear_model();
@@ -262,9 +317,10 @@ module top_timing_loops_tb;
     rst_n = 1'b1;
     sweep_start = cycle;
     while (!init_done) step();
-    if (cycle - sweep_start < 256) begin
+    sweep_cycles = cycle - sweep_start;
+    if (sweep_cycles < 256) begin
       errors++;
-      $display("sweep took %0d cycles", cycle - sweep_start);
+      $display("sweep took %0d cycles", sweep_cycles);
     end
 
     // Memory read before any update, at both ends of the sweep
@@ -340,16 +396,48 @@ module top_timing_loops_tb;
     drain();
     repeat (20) step();
 
+    // Abandoned readbacks in the sweep and in an update. The users that the
+    // sweep clears around the first one are written before and read after, as
+    // is the updated user, so the sweep and the update must still write.
+    directed = 1'b1;
+    repeat (10) step();
+    for (int u = 96; u < 112; u++) send(8'(u), 1'b1, 16'sd5000, 0);
+    drain();
+    rst_n = 1'b0;
+    repeat (2) step();
+    clear_model();
+    rst_n = 1'b1;
+    sweep_start = cycle;
+    repeat (100) step();
+    read_abandoned(8'd17);
+    while (!init_done) step();
+    if (cycle - sweep_start != sweep_cycles) begin
+      errors++;
+      $display("sweep with an abandoned readback took %0d cycles, against %0d", cycle - sweep_start, sweep_cycles);
+    end
+    for (int u = 96; u < 112; u++) read_user(8'(u));
+    blocked_before = blocked;
+    read_in_update(8'd42, 16'sd3000, 1'b0);
+    if (blocked != blocked_before + 1) begin
+      errors++;
+      $display("readback in an update did not wait for it");
+    end
+    read_in_update(8'd42, -16'sd7000, 1'b1);
+    read_user(8'd42);
+    drain();
+    directed = 1'b0;
+
     if (expected.size() != 0) begin
       errors++;
       $display("%0d corrections missing", expected.size());
     end
-    if (saturations < 10 || readbacks < 20 || blocked == 0) begin
+    if (saturations < 10 || readbacks < 20 || blocked == 0 || abandoned != 2) begin
       errors++;
-      $display("too few saturations (%0d) or readbacks (%0d)", saturations, readbacks);
+      $display("too few saturations (%0d) or readbacks (%0d), or %0d abandoned readbacks", saturations, readbacks,
+               abandoned);
     end
-    $display("%0d updates, %0d saturated phases, %0d readbacks (%0d waited for an update)", updates, saturations,
-             readbacks, blocked);
+    $display("%0d updates, %0d saturated phases, %0d readbacks (%0d waited for an update, %0d abandoned)", updates,
+             saturations, readbacks, blocked, abandoned);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
