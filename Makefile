@@ -9,7 +9,7 @@ PART_MAKE = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_part/Makefi
 TOP_MAKE  = $(MAKE) --no-print-directory -f $(PHLOX_ROOT)/flow/phlox_top/Makefile
 
 .PHONY: synth-part floorplan-part place-part ci-place-part clean-part synth-top place-top check-floorplan flat-timing sim scan-shift ci \
-        part top eco eco-rtl handoff-files handoff signoff
+        part top eco eco-rtl handoff-files handoff signoff release
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -132,15 +132,30 @@ handoff: handoff-files
 
 # Both levels to GDS, the sign-off command at each, then the own checks that
 # it does not make. Every step runs even after a failure. The run's name, as
-# in make signoff RUN=R16, heads the flat timing table.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+# in make signoff RUN=R16, heads the flat timing table. The partition's
+# sign-off runs on four threads a side while the top is built, and the top's
+# follows. make release adds the release bars of both ECO configurations.
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
-$(error make signoff needs the run's name, as in make signoff RUN=R16)
+$(error make $(MAKECMDGOALS) needs the run's name, as in make signoff RUN=R16)
 endif
 endif
 
-signoff: handoff-files
-	RUN="$(RUN)" scripts/signoff_all.sh
+RELEASE ?= 0
+
+signoff: part
+	mkdir -p build/signoff/logs
+	RUN="$(RUN)" RELEASE=$(RELEASE) SIGNOFF_JOBS=4 scripts/signoff_all.sh part > build/signoff/logs/part_phase.out 2>&1 & \
+	  part_phase=$$!; \
+	  $(MAKE) --no-print-directory handoff-files; built=$$?; \
+	  wait $$part_phase; part_status=$$?; \
+	  cat build/signoff/logs/part_phase.out; \
+	  [ $$built -eq 0 ] || { echo "signoff: the build failed, so the top is not signed off"; exit 1; }; \
+	  RUN="$(RUN)" RELEASE=$(RELEASE) scripts/signoff_all.sh top; top_status=$$?; \
+	  [ $$part_status -eq 0 ] && [ $$top_status -eq 0 ]
+
+release:
+	$(MAKE) --no-print-directory signoff RUN="$(RUN)" RELEASE=1
 
 # Sign-off outputs of both levels, or the placed ones with FLAT_TIMING_FLAGS=--placed
 flat-timing:

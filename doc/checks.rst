@@ -1035,10 +1035,14 @@ has no netlist or SPEF to align them with (``doc/integration.rst``, section
 9.2 Sign-off run
 ----------------
 
-``make signoff RUN=<name>`` builds both levels, the ECO's top and the
-hand-off files, and then runs ``scripts/signoff_all.sh``. The script runs
-the ``signoff`` command at the partition and then at the top, each in its
-frozen and its ECO configuration side by side. A frozen configuration
+``make signoff RUN=<name>`` builds the partition and then runs the
+partition's phase of ``scripts/signoff_all.sh`` on four threads a side while
+it builds the top, the ECO's top and the hand-off files. The top's phase
+follows. Each phase runs the ``signoff`` command at its level in the frozen
+and the ECO configuration side by side. ``make release RUN=<name>`` adds
+``signoff run --release`` of each ECO configuration, the partition's in its
+phase and the top's beside the own checks, with output in
+``build/signoff/release_phlox_part_eco`` and ``release_phlox_top_eco``. A frozen configuration
 passes on SIGNOFF OPEN, whose failures are all listed in
 ``signoff/pending``, and an ECO configuration only on SIGNOFF PASS. The own
 checks then read the ECO's top, except the bin latency check, which reads

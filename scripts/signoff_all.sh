@@ -6,11 +6,20 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The run's name goes into the generated flat timing table
+# The run's name goes into the generated flat timing table. The partition's
+# phase can run while the top is still being built, and the top's phase
+# follows it; with no phase named, both run. RELEASE=1 adds the release bars
+# of each level's ECO configuration.
 if [ -z "${RUN:-}" ]; then
   echo "signoff_all.sh: name the run, as in make signoff RUN=R16" >&2
   exit 2
 fi
+phase=${1:-all}
+case $phase in
+  part|top|all) ;;
+  *) echo "signoff_all.sh: phase is part, top or all" >&2; exit 2 ;;
+esac
+jobs=${SIGNOFF_JOBS:-7}
 
 mkdir -p build/signoff/logs
 failures=()
@@ -31,7 +40,7 @@ step() {
 # OPEN also exits 0, so only a last line of SIGNOFF PASS counts
 signoff_level() {
   local output status
-  output=$(signoff run "signoff/$1.toml" -j 7 2>&1)
+  output=$(signoff run "signoff/$1.toml" -j "$jobs" 2>&1)
   status=$?
   echo "$output"
   [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -q "SIGNOFF PASS"
@@ -41,7 +50,7 @@ signoff_level() {
 # configurations end OPEN on the rows of signoff/pending
 signoff_frozen() {
   local output status
-  output=$(signoff run "signoff/$1.toml" -j 7 2>&1)
+  output=$(signoff run "signoff/$1.toml" -j "$jobs" 2>&1)
   status=$?
   echo "$output"
   [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -Eq "SIGNOFF (PASS|OPEN)"
@@ -59,6 +68,36 @@ step_pair() {
   grep -q '^PASS' "$line" || failures+=("$1")
 }
 
+# The release bars, with nothing open
+signoff_release() {
+  local output status
+  output=$(signoff run "signoff/$1.toml" --release -j "$jobs" --out "build/signoff/release_$1" 2>&1)
+  status=$?
+  echo "$output"
+  [ $status -eq 0 ] && echo "$output" | tail -n 1 | grep -q "SIGNOFF PASS"
+}
+
+finish() {
+  echo
+  if [ ${#failures[@]} -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+  fi
+  echo "all steps passed"
+  exit 0
+}
+
+# Each partition run before the top that reads its report
+if [ "$phase" != top ]; then
+  step_pair phlox_part signoff_frozen phlox_part_eco signoff_level
+  if [ "${RELEASE:-0}" = 1 ]; then
+    step release-part signoff_release phlox_part_eco
+  fi
+fi
+if [ "$phase" = part ]; then
+  finish
+fi
+
 # The strict antenna check of the flat top GDS takes over half an hour on
 # four threads, so it runs beside the sign-off runs and is collected last.
 # It reads the released top, the one with the ECO.
@@ -67,9 +106,13 @@ python3 scripts/antenna_strict.py --gds build/phlox_top_eco/6_final_flat.gds --t
   --work build/signoff/antenna_strict --threads 4 > "$antenna_log" 2>&1 &
 antenna_pid=$!
 
-# Each partition run before the top that reads its report
-step_pair phlox_part      signoff_frozen phlox_part_eco signoff_level
-step_pair phlox_top       signoff_frozen phlox_top_eco  signoff_level
+step_pair phlox_top signoff_frozen phlox_top_eco signoff_level
+
+# The top's release bars run beside the own checks
+if [ "${RELEASE:-0}" = 1 ]; then
+  step release-top signoff_release phlox_top_eco > build/signoff/logs/release-top.line &
+  release_pid=$!
+fi
 
 # Own checks of what the command does not measure, on the released top
 eco_top=build/phlox_top_eco
@@ -93,9 +136,9 @@ antenna_result() {
 }
 step antenna-strict antenna_result
 
-echo
-if [ ${#failures[@]} -ne 0 ]; then
-  echo "failed: ${failures[*]}"
-  exit 1
+if [ "${RELEASE:-0}" = 1 ]; then
+  wait $release_pid
+  cat build/signoff/logs/release-top.line
+  grep -q '^PASS' build/signoff/logs/release-top.line || failures+=(release-top)
 fi
-echo "all steps passed"
+finish
