@@ -41,9 +41,11 @@ r17_models_eco.rst          sign-off     top ECO   +0.134    0.000     +0.052   
 r18_release.rst             release      part      +0.225    0.000     +0.051   0     0           498,408
 r18_release.rst             sign-off     top       +0.130    0.000     +0.052   0     0           517,114
 r18_release.rst             release      top ECO   +0.134    0.000     +0.052   0     0           517,136
+p0_power.rst                power        both      n/a       n/a       n/a      n/a   n/a         n/a
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast
 corners, with extracted parasitics. The R05 TNS is the sum of its setup
 (-0.706 ns) and shift recovery (-31.18 ns) misses. Cell area counts
-standard cells and SRAMs, without fill, decap and partitions.
+standard cells and SRAMs, without fill, decap and partitions. P0 is an
+analysis of R18's layouts and changes nothing.
