@@ -1,10 +1,10 @@
 .. ============================================================================
 .. ci_time.rst
-.. CI wall time, serial steps against three lanes
+.. CI wall time, serial steps against lanes
 .. ============================================================================
 
 =====================================
-CI time: serial steps and three lanes
+CI time: serial steps and lanes
 =====================================
 
 ``make ci`` took 34 minutes at commit de00e38, against a goal of about 20
@@ -303,3 +303,23 @@ ea028ec, on an otherwise idle machine, after the release run R18 had
 ended: 18 passed, 0 failed, wall time 609 s. Its longest steps were
 ``top-eco-function`` (484 s), ``part-function`` (403 s), ``top-function``
 (400 s) and ``part-eco-function`` (392 s).
+
+6. C6: the top's unit checks
+============================
+
+Commit f423689 adds ``tb/unit/top_run.sh`` as the step ``top-unit``, last
+in the lane of the ECO's top, where it runs the whole-design lint, the
+estimator arithmetic and the timing loops' unit bench on the patched copy.
+C6 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of commit
+cee2166, beside the development run R19 (one flow stage on four threads and
+two sign-off runs on four each).
+
+.. code-block:: text
+
+   PASS  top-unit                      72 s   started at  971 s
+   wall time 1076 s
+   19 passed, 0 failed
+
+The ECO's function steps gave the same results as in C4: bench 16 of 16 at
+both levels, mutant survivors 16, 17 and 22 at the partition, 15 and 21 at
+the top, and 105 in the top's control draw.
