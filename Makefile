@@ -143,7 +143,10 @@ endif
 
 RELEASE ?= 0
 
-signoff: part
+# The partition's ECO configuration reads the patched copy, which must stand
+# before its sign-off starts, so that the top's levels check finds the
+# partition's report made from the same files
+signoff: part eco-rtl
 	mkdir -p build/signoff/logs
 	RUN="$(RUN)" RELEASE=$(RELEASE) SIGNOFF_JOBS=4 scripts/signoff_all.sh part > build/signoff/logs/part_phase.out 2>&1 & \
 	  part_phase=$$!; \

@@ -411,3 +411,47 @@ move between two judgements. The estimate overstates where a macro's metal on a
 layer joins the pin only through a higher layer, since it counts all of it.
 ``_19458_`` B on a ``u_part2`` output read 213.7 on R14's routed top, where
 the strict check passed it.
+
+9. Clock trees
+==============
+
+Both levels build their trees with ``clock_tree_synthesis`` after detailed
+placement. Leaf clusters hold at most eight sinks within 60 um, since the
+kit's fanout limit of 8 also binds clock nets. A leaf buffer therefore
+drives at most eight clock pins of 2.9 fF and about 60 um of wire, roughly
+45 fF, which ``sg13g2_buf_4`` (3.7 fF of input) drives with a clock-pin slew
+far inside the 150 ps limit of the typical corner. The levels above drive
+two to four such buffers over up to 100 um, and take ``sg13g2_buf_8``. The
+root, which feeds the whole level from its port, keeps ``sg13g2_buf_16``.
+
+Given only the list ``sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16``, the tool
+chose ``sg13g2_buf_16`` for every level (R18), and the tree buffers drew
+6.48 mW of each partition's 18.30 mW and 8.89 mW of the top's own
+21.64 mW (``runs/p0_power.rst``). The following table gives the partition's
+tree in both runs (sign-off of ``signoff/phlox_part_eco.toml``).
+
+============================ ============== ==============
+Figure                       R18            R19
+============================ ============== ==============
+Tree buffers, sg13g2_buf_4   0              282
+Tree buffers, sg13g2_buf_8   0              126
+Tree buffers, sg13g2_buf_16  500            92
+Clock power (mW)             7.06           4.02
+Insertion delay, slow (ns)   1.50           1.78
+Skew (ns)                    0.256          0.364
+Port register skew (ns)      0.098          0.166
+Clock-pin slew, typical (ps) 67.6           72.0
+============================ ============== ==============
+
+Smaller buffers at the levels above were tried on R18's placement and
+rejected: with ``sg13g2_buf_4`` above ``sg13g2_buf_2`` leaves, 20 clock pins
+of the partition exceeded 120 ps of slew (159 ps at a store clock gate), and
+with ``sg13g2_buf_4`` at every level the tree saved 0.4 mW more, repair
+added 0.2 mW of logic back, and setup slack at the clock tree stage fell by
+0.12 ns.
+
+Of the partition's 92 remaining ``sg13g2_buf_16``, 18 are roots and 10 sit
+on upper levels. The other 64 are the tool's last level of the trees
+behind eight clock gates of the store, the ingest and the record output,
+which are open in at most 31% of cycles, and draw 0.15 mW together (R19,
+placement estimate).
