@@ -12,6 +12,15 @@ set parasitics $build_dir/extract/$::env(REPORT_STAGE)/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
+# Port budgets count from the mean clock arrival, which the SDC measures when
+# it is read, so it is read again over the extracted clock nets
+if {[info exists top_sdc]} {
+  read_sdc $top_sdc
+} else {
+  read_sdc $part_sdc
+}
+set_propagated_clock [all_clocks]
+
 set report $build_dir/reports/$::env(REPORT_STAGE).rpt
 file mkdir [file dirname $report]
 report_worst_slack -max
