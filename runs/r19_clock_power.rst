@@ -44,9 +44,9 @@ Partition, registers rest           2.149     2.137     -0.012
 Partition, logic                    4.514     4.587     +0.073
 Partition, gates, SRAMs, fill       0.991     0.991     0
 Partition total                     18.296    15.206    -3.090
-Top's own cells, tree buffers       8.886     4.597      -4.289     -4.22
-Top's own cells, other              12.755    13.155      +0.400
-Top with four partitions            94.84     78.59      -16.25     -16.7
+Top's own cells, tree buffers       8.886     4.597     -4.289    -4.22
+Top's own cells, other              12.755    13.155    +0.400
+Top with four partitions            94.84     78.59     -16.25    -16.7
 =================================== ========= ========= ========= ==========
 
 The tree buffers fell by 3.11 mW in the partition, against 3.12 mW
