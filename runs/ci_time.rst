@@ -323,3 +323,7 @@ two sign-off runs on four each).
 The ECO's function steps gave the same results as in C4: bench 16 of 16 at
 both levels, mutant survivors 16, 17 and 22 at the partition, 15 and 21 at
 the top, and 105 in the top's control draw.
+
+C7 ran the same way on a clean clone of commit ed50610, beside the end of
+R19 (the top's release run on seven threads): 19 passed, 0 failed, wall time
+909 s.

@@ -167,7 +167,8 @@ scale.
   same patched copy, and no release run was made. Release 1.3 waits for a
   single-pass ``make release`` from a clean checkout.
 - The top's release bars ran beside the own checks on the stale partition
-  report and were not read for this record.
+  report, and ended SIGNOFF FAIL with 31 passed and only ``levels`` failed,
+  as in the top's sign-off run.
 - The hold repair of the top's ECO stages saw no violation at the bin port
   paths that the final report then read at +0.000 ns. Both used the
   estimated reference of section 2; sign-off reads +0.051 ns.
