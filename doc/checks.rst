@@ -1050,20 +1050,20 @@ checks then read the ECO's top, except the bin latency check, which reads
 collected last. Every step runs even after a failure, and the run's name
 heads the generated ``runs/flat_timing.rst``.
 
-The table below gives each step with its verdict in the release run R18
-(``runs/r18_release.rst``).
+The table below gives each step with its verdict in the release run R20
+of release 1.3 (``make release``, ``runs/r20_release.rst``).
 
 ========================= ======================================== =================================
-Step                      Command and input                        R18
+Step                      Command and input                        R20
 ========================= ======================================== =================================
 phlox_part_eco            ``signoff``, partition, patched RTL      SIGNOFF PASS, 30 passed
 phlox_part                ``signoff``, partition, frozen RTL       SIGNOFF OPEN on the listed rows
+release-part              ``signoff --release``, partition,        SIGNOFF PASS, 30 passed
+                          patched RTL
 phlox_top_eco             ``signoff``, ECO's top, patched RTL      SIGNOFF PASS, 32 passed
 phlox_top                 ``signoff``, frozen top and RTL          SIGNOFF OPEN on the listed rows
-reference                 ``scripts/check_reference.sh`` on the    FAIL, top ``clk`` +5.17 ps at the
-                          hand-off (section 7.1)                   typical corner (run H6). PASS at
-                                                                   commit 9fa11a1 on the same build,
-                                                                   24 rows within 0.44 ps (run H7)
+reference                 ``scripts/check_reference.sh`` on the    PASS, 24 rows within 0.96 ps
+                          hand-off (section 7.1)
 scan-shift                ``scripts/scan_shift.sh``, routed        PASS, 36 chains
                           netlists (section 6)
 reset-sim                 ``scripts/reset_sim.sh``, patched RTL    PASS
@@ -1072,15 +1072,20 @@ reset-final               ``scripts/reset_sim.sh --final``, routed PASS
 bin-latency               ``scripts/bin_latency.py`` (section 2)   PASS, 3 cycles in every group
 models-func, models-shift ``scripts/shift_models.sh``, one mode    PASS, 12 sessions each
                           each (section 7.2)
-flat-timing               ``scripts/flat_timing.sh``, sign-off     Setup +0.134 ns, hold +0.045 ns,
+flat-timing               ``scripts/flat_timing.sh``, sign-off     Setup +0.248 ns, hold +0.035 ns,
                           outputs (section 4)                      no budget miss
-floorplan                 ``scripts/check_floorplan.py``, routed   PASS, partition 52.0%, top 39.7%
+floorplan                 ``scripts/check_floorplan.py``, routed   PASS, partition 50.8%, top 39.1%
                           databases and the handed-off top LEF     (the listed miss)
                           (``doc/floorplan.rst``, section 7)
 antenna-strict            ``scripts/antenna_strict.py``, flat top  PASS, 0 markers
                           GDS (section 8)
+release-top               ``signoff --release``, ECO's top,        SIGNOFF PASS, 32 passed
+                          patched RTL
 ========================= ======================================== =================================
 
-R18 ran the reference step at commit a4e6803, where each resolved file held
-three corners. Commit 9fa11a1 writes one file for each corner (section 7.1),
-and ``make handoff`` at that commit rewrote the hand-off on the same build.
+In the release run R18 of release 1.2, every step of ``make signoff``
+passed but the reference step, which stopped on the top's ``clk`` register at +5.17 ps
+from the mean at the typical corner (run H6) while each resolved file held
+three corners. Commit 9fa11a1 writes one file for each corner (section
+7.1), and ``make handoff`` at that commit passed on the same build (run
+H7, 24 rows within 0.44 ps).

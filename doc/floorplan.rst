@@ -244,8 +244,10 @@ centre is there because the channel rows have no other way up to TopMetal2.
 Utilization counts a level's own standard cells and SRAMs over its core area,
 less hardened partitions and the keep-out. The strip under ``u_part3``,
 channels and margins count as free area. The figures below are from the
-routed databases of runs R07 and of the closure runs R09 (partition) and
-R11 (top), as printed by ``scripts/check_floorplan.py``.
+routed databases of runs R07, of the closure runs R09 (partition) and R11
+(top), and of the release run R20 of release 1.3, whose smaller clock
+buffers (section 9) lower both levels' cell area, as printed by
+``scripts/check_floorplan.py``.
 
 ============ ====== ============ ============ ============== ====== ======
 Level        Run    Cells (um2)  SRAMs (um2)  Free (um2)     Value  Target
@@ -254,12 +256,15 @@ phlox_part   R07    339,792      159,440      957,677        52.1%  52%
 phlox_part   R09    338,968      159,440      957,677        52.0%  52%
 phlox_top    R07    364,580      142,669      1,301,620      39.0%  52%
 phlox_top    R11    380,393      142,669      1,301,620      40.2%  52%
+phlox_part   R20    327,000      159,440      957,677        50.8%  52%
+phlox_top    R20    365,966      142,669      1,301,620      39.1%  52%
 ============ ====== ============ ============ ============== ====== ======
 
 The top's cells grew by 15,813 um2 from R07 to R11, mostly buffers of the
 1.0 ns slew repair that the top flow applies from R10 on.
 
-The partition meets the target. The top misses it. The square is set by
+The partition meets the target, within the check's band of 2 points. The
+top misses it. The square is set by
 the width of the partition cluster, so the top's free area is 1.30 mm2, and
 its own logic and SRAMs are 0.51 mm2. The aspect of 1.25 would have given
 about 44%, but its spines could not hold the clock tree (section 1). A

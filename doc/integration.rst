@@ -44,7 +44,7 @@ The other top rows name R13 and give R13's figures, which R16 was not
 compared with row by row.
 
 The main branch after release 1.1 changes what a chip team receives in
-three ways (``doc/release_notes.rst``, section 1). The timing models are
+three ways (``doc/release_notes.rst``, section 2). The timing models are
 aligned with their netlists at every port (section 8.4). The top's antenna
 stage selects its nets by a rule rather than by name (section 9). The top
 carries the functional ECO of ``eco/`` for the ring-reset fault of
@@ -53,8 +53,14 @@ from the ECO's build. The development run R17 built these
 (``runs/r17_models_eco.rst``), and release 1.2 (commit 9fa11a1) was built
 by the release run R18 (``runs/r18_release.rst``), whose netlists, DEF
 files and views are byte for byte R17's. The resolved constraints of
-release 1.2 come as one file for each mode and corner (section 8.5). The
-tables of this document keep the figures of the runs that they name.
+release 1.2 come as one file for each mode and corner (section 8.5).
+Release 1.3 (commit 2b91dff, release run R20, ``runs/r20_release.rst``)
+changes only the clock trees' buffers of both levels (``doc/floorplan.rst``,
+section 9): the ports, pins, outlines and constraints are those of release
+1.2, and the views, netlists and parasitics are rebuilt. The partition's
+clock latency is 1.78 ns at the slow corner (1.50 ns in release 1.2), which
+its timing models carry. The tables of this document keep the figures of
+the runs that they name.
 
 Coordinates are in micrometres from the lower-left corner of the level's
 own die, in its own frame.

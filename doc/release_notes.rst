@@ -10,7 +10,7 @@ Phlox-FHS release notes
 A release of Phlox-FHS is one commit of this repository. Its release run
 clones that commit, begins with an empty ``build/`` and runs ``make
 signoff``, and ``signoff run --release`` then judges the same build at both
-levels. Each release below was declared on SIGNOFF PASS at both levels in
+levels. From release 1.3, ``make release`` runs both in one command. Each release below was declared on SIGNOFF PASS at both levels in
 both steps: ``phlox_part`` and ``phlox_top`` up to release 1.1, and the
 ECO's configurations ``phlox_part_eco`` and ``phlox_top_eco`` from release
 1.2, whose top carries the functional ECO of ``eco/``.
@@ -20,12 +20,88 @@ The table below lists the releases.
 ======= ======== =========== ==========================
 Release Commit   Release run Record
 ======= ======== =========== ==========================
+1.3     2b91dff  R20         ``runs/r20_release.rst``
 1.2     9fa11a1  R18         ``runs/r18_release.rst``
 1.1     336f88c  R16         ``runs/r16_release.rst``
 1.0     4454371  R12         ``runs/r12_release.rst``
 ======= ======== =========== ==========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is commit 2b91dff. The release run R20
+(``runs/r20_release.rst``) cloned that commit, began with an empty
+``build/`` and ran ``make release RUN=R20`` in one pass, with no change to
+its checkout. It rebuilt both levels, the ECO's top and the hand-off to
+their verdicts: SIGNOFF PASS at ``phlox_part_eco`` (30 checks) and
+``phlox_top_eco`` (32 checks), in ``make signoff``'s runs and in
+``signoff run --release``, SIGNOFF OPEN at the frozen ``phlox_part`` and
+``phlox_top`` on the rows of ``signoff/pending``, and every own check
+passed.
+
+1.1 Changes from release 1.2
+----------------------------
+
+Release 1.3 recovers power on the bench's full-load workload. The power
+breakdown P0 (``runs/p0_power.rst``) found the clock trees' buffers, all
+``sg13g2_buf_16``, drawing 34.8 of the 94.84 mW of the top with its four
+partitions. Both trees now use ``sg13g2_buf_4`` at the leaves,
+``sg13g2_buf_8`` at the levels above and ``sg13g2_buf_16`` at the root
+(``doc/floorplan.rst``, section 9). The RTL, the ECO's cells, the
+floorplans and the outlines are those of release 1.2. The table below lists
+the changes and the figures that moved, release 1.2 from R18 and release
+1.3 from R20.
+
+============================= =========== ==========================================
+Change                        Commits     Effect (R20 against R18)
+============================= =========== ==========================================
+Power breakdown P0 and its    0b11cea     Power by group, unit and clock gate, SRAM
+scripts                                   use and datapath toggles of R18's layouts
+Clock trees sized for power   db13d45     Partition 18.30 to 15.21 mW, top with four
+                                          partitions 94.84 to 78.59 mW (-17.1%, limit
+                                          85.3 mW); tree buffers -3.11 mW a
+                                          partition (P0 estimate -3.12) and -4.29 mW
+                                          at the top (estimate -4.22)
+Assertion on the stale        f423689     ``abandoned_readback`` in the patched
+abandon flag; the partition's             ``timing_loops``, silent in every bench run;
+open pin named                            no layout change
+Unit bench drives             f423689     Readbacks that wait for an update back at
+``readback_abandoned``; lint              29 of 217 (seed 2); lint passes at
+at ``-Wall``; ``top-unit`` in             ``-Wall`` with five waivers
+CI
+``make release``, one command 71b8503,    Partition's sign-off runs while the top
+for the release run           ba35105     builds; R20 took 3 h 46 min in one pass
+Final report re-reads the SDC 2adf27b     Flow report equals sign-off's setup and
+after the extraction                      hold at both levels (R19)
+README cut; open items all in bb7f4fa,    README 16.6 to 9 KB; every open item is a
+``signoff/pending``           ed50610,    row of ``signoff/pending``
+                              cee2166
+============================= =========== ==========================================
+
+The table below gives the sign-off figures that moved.
+
+=============================== ============ ============ ============ ============
+Figure (sign-off)               Partition    Partition    Top ECO      Top ECO
+                                R18          R20          R18          R20
+=============================== ============ ============ ============ ============
+Power (mW)                      18.30        15.21        94.84        78.59
+Setup slack (ns)                +0.225       +0.066       +0.134       +0.248
+Hold slack (ns)                 +0.051       +0.048       +0.052       +0.051
+Clock latency, slow (ns)        1.50         1.78         2.34         3.15
+Clock skew (ns)                 0.256        0.364        0.317        0.519
+Static IR drop                  0.101%       0.076%       0.178%       0.148%
+Cell area (um2)                 338,968      327,000      374,467      365,966
+=============================== ============ ============ ============ ============
+
+Flat timing moved from +0.134 to +0.248 ns (setup) and from +0.045 to
++0.035 ns (hold), and the least budget slack from +0.428 ns (setup,
+``u_part2``) to +0.391 ns and from +0.087 to +0.067 ns (hold, now
+``u_part1``). The partition's utilization fell from 52.0% to 50.8%, within
+the floorplan check's band of 2 points, and the top's from 39.7% to 39.1%.
+Every figure of R20 equals the development run R19's
+(``runs/r19_clock_power.rst``), built from the same inputs.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit 9fa11a1. The release run R18 (``runs/r18_release.rst``)
@@ -53,7 +129,7 @@ OPEN at the frozen ``phlox_part`` and ``phlox_top`` on the rows of
 reference step, which passed at 9fa11a1 on the same build. ``signoff run
 --release`` gave SIGNOFF PASS at ``phlox_part_eco`` and ``phlox_top_eco``.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 Release 1.2 adds the functional ECO of ``eco/`` on the routed top, aligns
@@ -94,7 +170,7 @@ The top's cell area moved from 373,908 to 374,467 um2, its flat hold from
 +0.453 to +0.428 ns (setup, ``u_part2``) and from +0.060 to +0.087 ns
 (hold). The partition's sign-off figures are those of release 1.1.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit 336f88c. The release run R16 cloned that commit,
@@ -105,7 +181,7 @@ checks), and passed the scan shift, reset, bin latency, flat timing,
 floorplan and strict antenna checks. ``signoff run --release`` on its build
 gave SIGNOFF PASS at both levels (30 and 31 checks).
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 Release 1.1 changes the hand-off views and, where the views changed what
@@ -155,7 +231,7 @@ Top static IR drop, VSS         0.147%                    0.143%
 The top's static IR drop on VDD (0.176% in R12 and R16) and every partition
 figure are those of release 1.0.
 
-2.2 Commits after the release
+3.2 Commits after the release
 -----------------------------
 
 The commits that followed 336f88c up to 30fe220 change only the run
@@ -164,7 +240,7 @@ script that no build step runs (``scripts/diode_count.py``). Commit 6f3e9c5
 is the first after the release to change the flow (the timing models that
 the views write), so a build of it is not release 1.1.
 
-2.3 Model comparison runs
+3.3 Model comparison runs
 -------------------------
 
 The comparison of release 1.1 took the worst figure per clock and the
@@ -210,7 +286,7 @@ in as a listed miss, and the script is not part of ``make signoff``. A
 modes differ by at most 0.06 ps at the scan pins, so only the library name
 tells them apart.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 4454371. The release run R12 cloned that commit,

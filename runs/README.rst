@@ -44,6 +44,8 @@ r18_release.rst             release      top ECO   +0.134    0.000     +0.052   
 p0_power.rst                power        both      n/a       n/a       n/a      n/a   n/a         n/a
 r19_clock_power.rst         sign-off     part      +0.066    0.000     +0.048   0     0           486,440
 r19_clock_power.rst         sign-off     top ECO   +0.248    0.000     +0.051   0     0           508,635
+r20_release.rst             release      part      +0.066    0.000     +0.048   0     0           486,440
+r20_release.rst             release      top ECO   +0.248    0.000     +0.051   0     0           508,635
 =========================== ============ ========= ========= ========= ======== ===== =========== ============
 
 Figures from sign-off are the worst over both modes and the slow and fast
