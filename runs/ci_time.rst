@@ -327,3 +327,9 @@ the top, and 105 in the top's control draw.
 C7 ran the same way on a clean clone of commit ed50610, beside the end of
 R19 (the top's release run on seven threads): 19 passed, 0 failed, wall time
 909 s.
+
+C8 ran the same way on a clean clone of commit 401fb79, which declares
+release 1.3, on an otherwise idle machine after the release run R20: 19
+passed, 0 failed, wall time 765 s. Its longest steps were
+``top-eco-function`` (584 s), ``top-function`` (498 s), ``part-function``
+and ``part-eco-function`` (480 s each).
