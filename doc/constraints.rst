@@ -101,8 +101,12 @@ alone, as one core period. At the top, the input delay of each reset pin is
 taken at the clock source, so the bound counts from the pin. Taken at the
 mean register arrival, as in the partition, it started 2.45 ns late in
 ``shift``, where the pins reach every flop through the ``reset_sync`` bypass
-(run R05). In the partition the pins reach only the two reset synchronizers,
-so the bound holds there with a wide margin.
+(run R05). In the partition in ``func`` the pins reach only the flip-flops of
+the two reset synchronizers. In ``shift``, ``test_mode`` at 1 makes
+``reset_sync`` pass both pins straight through to every flip-flop of the
+partition, as at the top. No run record gives the slack of the bound in
+``shift``. The latest sign-off, R20, passed its recovery check in ``shift`` at
+every corner, so that slack was not negative there.
 
 5. Top port budgets
 ===================

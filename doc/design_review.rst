@@ -106,6 +106,14 @@ S5    A core reset while the    medium   The core reply register has  Bench run 
       ring captures readback             no reset and loads only for  reset during a READ of
       data corrupts it with a            a new READ; an aborted READ  ESTIMATE; FETCH never returns
       good status                        leaves the reply invalid     changed data with OK)
+S6    No minimum reset length   high     Either reset, alone or       Bench run ``resets``
+      was given, so a core               together, lasts at least     (``+reset=sweep``: each
+      reset of a few core                160 ns (four ``ring_clk``    reset kind held 160 ns in
+      cycles can fall between            periods) with both clocks    each core cycle of a READ
+      two ``ring_clk`` edges,            running (``spec.rst``        and a WRITE transfer at
+      the ring side never sees           section 4.2)                 every node, then a READ or
+      it, and an open transfer                                        a FETCH that must not stay
+      stays BUSY                                                      BUSY)
 ===== ========================= ======== ============================ ===========================
 
 3. Findings after RTL freeze

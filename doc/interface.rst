@@ -235,9 +235,9 @@ depend on the core and is answered while the core is in reset. A READ whose
 transfer is aborted by a core reset leaves the reply register invalid, so the
 following FETCH answers NO_DATA. A ring reset also leaves it invalid, and the
 result of a READ that the ring reset cut is never returned. A WRITE answered
-OK takes effect in the core within 12 ``ring_clk`` cycles, unless a core or
-ring reset comes first, in which case it takes effect completely or not at
-all.
+OK takes effect in the core within 12 ``ring_clk`` cycles of its status byte
+at the served node, unless a core or ring reset comes first, in which case it
+takes effect completely or not at all.
 
 5. Registers
 ============
@@ -275,7 +275,9 @@ Address Name             Type Reset   Description
 0x20    ESTIMATE         RO   -       READ argument bits 7:0 select the user
                                       (group and user). Returns bits 15:0
                                       the last estimate e, bits 31:16 the
-                                      last offset sent for that user
+                                      offset of that user's last loop
+                                      update, whether or not its correction
+                                      has left
 ======= ================ ==== ======= ========================================
 
 LOOP_KP and LOOP_KI accept any 16-bit value. Data bits 31:16 of a write to
@@ -298,9 +300,9 @@ Requests                                    Outcome
 Ring WRITE while a transfer is open         BUSY, no effect
 Ring READ while a transfer is open          BUSY, no effect
 READ or WRITE after a ring reset that cut   Served as if no transfer were
-an open transfer                            open. A WRITE takes effect
-                                            within 12 ring cycles, and the
-                                            cut READ's result is dropped
+an open transfer                            open. A WRITE takes effect as
+                                            section 4.3 gives, and the cut
+                                            READ's result is dropped
 READ of ESTIMATE after a ring reset that    Waits only for the estimate
 cut a READ of ESTIMATE in its wait for      memory and returns the value for
 the estimate memory                         its own user. The cut READ never

@@ -72,8 +72,8 @@ A burst is well formed when all of the following hold:
 
 A burst is opened by a bin that has the start flag, index 0 and an active
 user, and every opened burst produces exactly one record. Bins that cannot
-open a burst produce no record. The rules below are applied to each bin in
-order.
+open a burst produce no record. Each bin, in the order taken, is handled by
+the first row of the table that matches it.
 
 =================================== ==========================================
 Case                                Action
@@ -199,7 +199,7 @@ Because ``P`` saturates and does not wrap, the offset stays at +32,767 or
 
 A correction is sent for every record, valid or not, with the user's offset
 after the update. The estimate memory keeps ``e`` (0 for a record that is not
-valid) and the offset sent, per user, for readback.
+valid) and the offset of each update, per user, for readback.
 
 2.7 Register ring
 -----------------
@@ -340,22 +340,26 @@ Reset              Effect
                    prior-valid bits, configuration registers (to their
                    reset values), estimator, loop pipeline and correction
                    queue. The ring keeps running. The node answers READ and
-                   WRITE with CORE_RESET until the core has left reset, and
-                   an open transfer is aborted. After release the top writes
-                   zero into all 256 entries of both loop SRAMs (256
-                   cycles), which counts as part of the reset: ``bin*_ready``
-                   and ``rec_ready`` stay low until it ends
+                   WRITE with CORE_RESET until the release has passed the
+                   synchronizers, and an open transfer is aborted. After
+                   release the top writes zero into all 256 entries of both
+                   loop SRAMs (256 cycles), during which ``bin*_ready`` and
+                   ``rec_ready`` stay low while the ring node already serves
+                   READ and WRITE
 ``ring_rst_n``     Clears the ring framing, the hop logic and the reply
 alone              register's valid bit. The node drives an idle ring
                    (``frame`` low) while in reset, so a frame that passes it
                    is dropped and never reaches another node. After release
                    the node ignores its input until it has seen
                    ``ring_in_frame`` low, so a frame already in progress is
-                   dropped whole. The held handshake data is never cleared
-                   while a transfer is open. The core side marks an open
-                   transfer abandoned on the synchronized ring-in-reset
-                   status and closes it within nine core cycles of the
-                   reset's assertion (section 5.3). The core keeps running
+                   dropped whole. The master starts no frame before the
+                   fifth rising edge of ``ring_clk`` after ``ring_rst_n``
+                   rises. An earlier frame may be dropped whole. The held
+                   handshake data is never cleared while a transfer is
+                   open. The core side marks an open transfer abandoned on
+                   the synchronized ring-in-reset status and closes it
+                   within nine core cycles of the reset's assertion
+                   (section 5.3). The core keeps running
 Both               Both of the above
 ================== ==========================================================
 
@@ -418,7 +422,8 @@ A transfer is a four-phase handshake:
 
 If the core is reset during a transfer, ``ack`` is cleared, and the ring side
 closes the transfer when it sees the synchronized core-in-reset status,
-leaving the reply invalid. After the core leaves reset it acts only on a new
+leaving the reply invalid if the transfer was a READ. An aborted WRITE leaves
+the reply as it was. After the core leaves reset it acts only on a new
 rising edge of ``req``.
 
 If the ring side is reset during a transfer, ``req`` falls, the held
