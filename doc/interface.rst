@@ -24,7 +24,7 @@ edge of ``clk`` at which both ``valid`` and ``ready`` are high. Once
 transfer takes place. ``ready`` may rise and fall at any time, with or
 without ``valid``. No port accepts a transfer while the logic behind it is in
 reset, so every ``ready`` output is low during its level's core reset and
-during the loop-state initialization that follows it (section 5 of the
+during the loop-state initialization that follows it (section 4.2 of the
 specification).
 
 1.2 Clocks and resets
@@ -129,7 +129,7 @@ a flip-flop, and every output is driven by one.
 3.1 Record format
 -----------------
 
-A record is sent for every burst that was opened (section 4 of the
+A record is sent for every burst that was opened (section 2.2 of the
 specification), normal or cut. Its fields are given below for the lag index
 ``m`` = 0 to LAGS-1, where lag ``l = m - (LAGS-1)/2``.
 
