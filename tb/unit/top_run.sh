@@ -129,13 +129,17 @@ fi
 # Ratio estimator arithmetic
 # -----------------------------------------------------------------------------
 
+# The verdict is taken before the summary line is read, since the command
+# substitution in that line would otherwise set the status that report gets
 for lags in 1 3 5; do
+  rm -f "$OUT/estimator_$lags.log"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GBENCH_LAGS=$lags \
     --top-module top_ratio_estimator_tb -Mdir "$OUT/estimator_$lags" \
     $RTL/phlox_pkg.sv $RTL/ratio_estimator.sv tb/unit/top_ratio_estimator_tb.sv > "$OUT/estimator_$lags.build.log" 2>&1 &&
   "$OUT/estimator_$lags/Vtop_ratio_estimator_tb" > "$OUT/estimator_$lags.log" 2>&1
   bench_passed "$OUT/estimator_$lags.log"
-  report "ratio estimator LAGS=$lags: $(grep 'records checked' "$OUT/estimator_$lags.log")" $?
+  status=$?
+  report "ratio estimator LAGS=$lags: $(grep 'records checked' "$OUT/estimator_$lags.log")" $status
 done
 
 # -----------------------------------------------------------------------------
@@ -151,7 +155,8 @@ report "timing loops build" $?
 for seed in 1 2 3; do
   "$OUT/loops/Vtop_timing_loops_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$OUT/loops_$seed.log" 2>&1
   bench_passed "$OUT/loops_$seed.log"
-  report "timing loops seed $seed: $(grep 'updates' "$OUT/loops_$seed.log")" $?
+  status=$?
+  report "timing loops seed $seed: $(grep 'updates' "$OUT/loops_$seed.log")" $status
 done
 
 echo "$failures failed"
