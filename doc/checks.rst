@@ -1005,6 +1005,13 @@ top-eco-function  The same, ECO top
 eco-coverage      ``signoff --only coverage``, ECO configurations
 reset-sim         ``scripts/reset_sim.sh`` on ``rtl/`` (section 1)
 bin-latency       ``scripts/bin_latency.py`` (section 2)
+top-unit          ``tb/unit/top_run.sh``: lint, the estimator's unit bench at
+                  ``LAGS`` 1, 3 and 5 and the timing loops' unit bench, on
+                  the patched copy
+bench-lags1       ``tb/run_bench.sh --rtl build/phlox_top_eco/rtl --lags 1``:
+                  the top bench's twelve runs and the partition reset bench
+                  on the patched copy at ``LAGS`` = 1, with cases that the
+                  model writes at that ``LAGS``
 antenna-selftest  ``scripts/antenna_strict.py --selftest`` (section 8.2)
 part-place-gate   ``make ci-place-part``, the partition through global
                   placement and ``flow/check_place.tcl`` in both modes

@@ -54,8 +54,9 @@ R6    The two loop SRAMs do     high     Both SRAMs stacked with 40   ``scripts/
       partition port groups              a partition's port groups    global route
 R7    LAGS other than 3 breaks  medium   LAGS odd, record width       Lint of the RTL at LAGS = 1,
       the record or the                  derived in ``phlox_pkg``     3 and 5 in CI; model
-      estimator                          with an elaboration check;   self-checks at LAGS = 1 and 5
-                                         sum over all non-zero lags
+      estimator                          with an elaboration check;   self-checks at LAGS = 1 and 5;
+                                         sum over all non-zero lags   the top bench at LAGS = 1 in
+                                                                      CI (``bench-lags1``)
 R8    A single prior-valid bit  medium   A burst error clears the     Bench run ``malformed``
       accepts a stale prior              user's bit; a dwell length   (cut burst, dwell length
       dwell after a length               or active-user change takes  change in traffic,

@@ -110,7 +110,10 @@ partition_eco_lane() {
 }
 
 # The top's bench and mutants on the patched copy; then the partition's early
-# sign-off, which reads the gate's database
+# sign-off, which reads the gate's database; then the unit checks, and the
+# bench's runs at LAGS = 1 on the patched copy, whose estimator there has no
+# adjacent lag (a build that the sign-off bench, which overrides no
+# parameter, cannot make)
 top_eco_lane() {
   local placement=$1
   if wait_eco_rtl; then
@@ -124,6 +127,9 @@ top_eco_lane() {
                             --out build/signoff/ci_part_early
   step bin-latency        python3 scripts/bin_latency.py
   step top-unit           tb/unit/top_run.sh
+  if wait_eco_rtl; then
+    step bench-lags1      tb/run_bench.sh --rtl build/phlox_top_eco/rtl --lags 1
+  fi
 }
 
 # The frozen RTL's bench at both levels, then its coverage
@@ -149,7 +155,7 @@ wait
 
 # A step without a status file did not run, and fails
 steps=(lint-lags part-function top-function coverage eco-rtl part-eco-function top-eco-function eco-coverage
-       reset-sim bin-latency top-unit antenna-selftest part-place-gate part-early part-place top-place scan-shift
+       reset-sim bin-latency top-unit bench-lags1 antenna-selftest part-place-gate part-early part-place top-place scan-shift
        top-early floorplan-check)
 passed=0
 failed=0

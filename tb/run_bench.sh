@@ -8,20 +8,45 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Options: --rtl DIR runs on a copy of the RTL, --only TEXT runs only the
-# runs whose plusargs contain TEXT
+# runs whose plusargs contain TEXT, --lags N runs at LAGS = N
 RTL_DIR=rtl
 ONLY=
+LAGS_VALUE=
 while [[ $# -gt 0 ]]; do
   case $1 in
     --rtl)  RTL_DIR=${2%/}; shift 2 ;;
     --only) ONLY=$2; shift 2 ;;
-    *)      echo "usage: $0 [--rtl DIR] [--only TEXT]"; exit 2 ;;
+    --lags) LAGS_VALUE=$2; shift 2 ;;
+    *)      echo "usage: $0 [--rtl DIR] [--only TEXT] [--lags N]"; exit 2 ;;
   esac
 done
 [[ -f $RTL_DIR/phlox_pkg.sv ]] || { echo "no $RTL_DIR/phlox_pkg.sv"; exit 1; }
 
+ROOT=$PWD
 BUILD=build/tb
 [[ $RTL_DIR == rtl ]] || BUILD=build/tb_$(basename "$RTL_DIR")
+
+# The runs start in RUN_DIR and read tests/cases under it
+RUN_DIR=.
+
+# Another LAGS builds on a copy of the RTL whose package sets it, and runs
+# against cases that the generator writes with the model at that LAGS
+if [[ -n $LAGS_VALUE ]]; then
+  [[ $LAGS_VALUE =~ ^[0-9]+$ ]] || { echo "--lags needs a number"; exit 2; }
+  BUILD=${BUILD}_lags$LAGS_VALUE
+  rm -rf "$BUILD/rtl" "$BUILD/run"
+  mkdir -p "$BUILD/run"
+  cp -r "$RTL_DIR" "$BUILD/rtl"
+  sed -i -E "s/^(  localparam int LAGS *= *)[0-9]+;/\1$LAGS_VALUE;/" "$BUILD/rtl/phlox_pkg.sv"
+  grep -Eq "^  localparam int LAGS *= *$LAGS_VALUE;" "$BUILD/rtl/phlox_pkg.sv" ||
+    { echo "LAGS is not set in $BUILD/rtl/phlox_pkg.sv"; exit 1; }
+  python3 tests/gen_cases.py --package "$BUILD/rtl/phlox_pkg.sv" --out "$BUILD/run/tests/cases" \
+    > "$BUILD/cases.log" 2>&1 || { tail -20 "$BUILD/cases.log"; echo "case generation failed"; exit 1; }
+  grep -q "^LAGS $LAGS_VALUE$" "$BUILD/cases.log" || { echo "the cases were not written at LAGS $LAGS_VALUE"; exit 1; }
+  echo "LAGS $LAGS_VALUE: RTL $RTL_DIR copied to $BUILD/rtl, cases written to $BUILD/run/tests/cases"
+  RTL_DIR=$BUILD/rtl
+  RUN_DIR=$BUILD/run
+fi
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 RUNS=(
@@ -77,9 +102,9 @@ start=$(date +%s.%N)
 for run in "${RUNS[@]}" "${PART_RUNS[@]/#/part }"; do
   [[ -z $ONLY || $run == *"$ONLY"* ]] || continue
   count=$((count + 1))
-  binary=$BUILD/obj/Vphlox_tb
+  binary=$ROOT/$BUILD/obj/Vphlox_tb
   if [[ $run == "part "* ]]; then
-    binary=$BUILD/part_obj/Vpart_reset_tb
+    binary=$ROOT/$BUILD/part_obj/Vpart_reset_tb
     run=${run#part }
   fi
   name=$(echo "${run#+}" | sed 's/ +verilator.*//; s/ +/,/g')
@@ -88,7 +113,7 @@ for run in "${RUNS[@]}" "${PART_RUNS[@]/#/part }"; do
   run_start=$(date +%s.%N)
   set +e
   # shellcheck disable=SC2086
-  timeout 120 "$binary" $run +period_ns=8.68 > "$log" 2>&1
+  (cd "$RUN_DIR" && exec timeout 120 "$binary" $run +period_ns=8.68) > "$log" 2>&1
   code=$?
   set -e
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
