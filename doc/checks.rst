@@ -1033,7 +1033,9 @@ pass only on a verdict line with no open and no failed item.
 CI took 10 minutes on an otherwise idle machine (609 s, run C5) and 16
 minutes beside the release run R18 (977 s, run C4), with all 18 steps
 passing in both. The serial steps without the ECO's checks took 35 minutes
-(2,106 s, run C1). The runs are recorded in ``runs/ci_time.rst``.
+(2,106 s, run C1). With the 20 steps of the table, CI took 11 minutes on
+an otherwise idle machine (671 s, run C9 on commit 03b62e7). The runs are
+recorded in ``runs/ci_time.rst``.
 
 CI's early top reads the raw timing models of the placed partition, which
 has no netlist or SPEF to align them with (``doc/integration.rst``, section

@@ -333,3 +333,24 @@ release 1.3, on an otherwise idle machine after the release run R20: 19
 passed, 0 failed, wall time 765 s. Its longest steps were
 ``top-eco-function`` (584 s), ``top-function`` (498 s), ``part-function``
 and ``part-eco-function`` (480 s each).
+
+7. C9: the top bench at LAGS = 1
+================================
+
+Commit 03b62e7 adds the step ``bench-lags1``, last in the lane of the ECO's
+top: ``tb/run_bench.sh --rtl build/phlox_top_eco/rtl --lags 1``, the top
+bench's twelve runs and the partition reset bench on the patched copy at
+``LAGS`` = 1, with cases that ``tests/gen_cases.py`` writes at that
+``LAGS``. C9 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of
+03b62e7, on an otherwise idle machine.
+
+.. code-block:: text
+
+   PASS  top-unit                      46 s   started at  450 s
+   PASS  bench-lags1                  171 s   started at  496 s
+   wall time 667 s
+   20 passed, 0 failed
+
+``.ci/run`` took 671 s. ``bench-lags1`` ended last; the step that ended
+before it was ``coverage``, at 512 s. Most of the step's 171 s are its two
+Verilator builds at four threads each, one after the other.
